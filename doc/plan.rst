@@ -1,0 +1,322 @@
+.. ===========================================================================
+.. plan.rst  Portofino-SF implementation plan and specification
+.. ===========================================================================
+
+=================================
+Portofino-SF implementation plan
+=================================
+
+1 Design
+========
+
+Portofino-SF is the pixel-strip stub finder of one sensor half of a tracker
+module concentrator (960 strip columns, 16 macro-pixel rows). Pixel and strip
+clusters arrive once per bunch crossing on the 40.08 MHz bunch clock ``bx_clk``
+and cross into the 133.33 MHz core clock ``clk`` through two asynchronous
+FIFOs. The pixel writer stores each crossing's pixel clusters in ten two-port
+256x32 SRAM banks. The strip window then looks up every strip cluster in up to
+``LANES`` match lanes per cycle, and the framer sends the stubs in frames of
+eight crossings. The ports, formats and registers are specified in the
+interface document, which this plan does not repeat.
+
+The block is one level, ``portofino``, implemented flat in IHP SG13G2 with ten
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros. The parameter ``LANES`` (2 or 3)
+sets the number of match lanes.
+
+A crossing lasts 24.95 ns, or 3.327 core cycles. At six strip clusters per
+crossing the block must complete 6 / 3.327 = 1.804 lookups per core cycle.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The clocks and their periods in each mode are listed below. Setup uncertainty
+is 3% of each period and hold uncertainty is 50 ps.
+
+.. table:: Clocks
+
+   ==========  ==============  ===========  =================================
+   Clock       func            shift        Drives
+   ==========  ==============  ===========  =================================
+   ``clk``     7.5 ns          40 ns        FIFO read sides and the core
+   ``bx_clk``  24.95 ns        40 ns        input registers, FIFO write sides
+   ==========  ==============  ===========  =================================
+
+The clocks are asynchronous. Every signal between them crosses in one of
+three schemes: Gray pointers through two-stage synchronizers, FIFO words
+qualified by those pointers, and single-bit levels through two-stage
+synchronizers (``core_open``, ``bx_closed`` and the bunch reset request).
+
+2.2 Modes
+---------
+
+In ``func`` both ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1,
+and both clocks run at 25 MHz. Eight scan chains are stitched after placement,
+split between the domains in proportion to their flip-flops. No chain mixes
+domains, so no lockup latch is needed. Clock gates are ``sg13g2_slgcp_1``
+behind the wrapper ``clock_gate``, whose scan enable is ``test_mode``. The
+reset synchronizers pass the reset pin straight through when ``test_mode`` is
+1, so that scan controls every asynchronous reset.
+
+2.3 Resets
+----------
+
+``rst_n`` resets the whole core domain through the synchronizer
+``u_core_rst``. ``bx_rst_n`` resets the bunch domain through ``u_bx_rst`` and
+reaches the core as a request through a two-stage synchronizer, where it acts
+as a synchronous flush of the data path (writer, window, lanes, framer and the
+FIFO read sides). The configuration link and the counters are reset only by
+``rst_n``. The crossing counter is reset only by ``bx_rst_n``, so the
+crossing numbers keep their relation to the real bunch crossings through a
+core reset.
+
+After either reset the core clears all 256 words of every bank (256 cycles,
+all banks at once), and the FIFOs open again only through the handshake below.
+This is needed because the writer's lists of written words are lost.
+
+.. table:: Open handshake
+
+   ====  ========================================================================
+   Step  Action
+   ====  ========================================================================
+   1     A core reset or flush drops ``core_open`` and holds the FIFO read sides
+         at pointer 0.
+   2     The bunch side sees ``core_open`` low through its synchronizer, stops
+         writing, resets its write pointers, and one ``bx_clk`` cycle later
+         raises ``bx_closed``.
+   3     The core raises ``core_open`` once the bank clear has finished and it
+         has seen ``bx_closed`` high since the flush began.
+   4     The bunch side sees ``core_open`` high, drops ``bx_closed`` and accepts
+         crossings again from write pointer 0.
+   ====  ========================================================================
+
+``bx_closed`` rises one bunch cycle after the write pointers reach 0, so the
+Gray pointer that the core sees has settled at 0 before the core can open.
+
+The minimum reset length of 50 ns covers two ``bx_clk`` edges for the bunch
+reset synchronizer and six ``clk`` edges, of which the two-stage request
+synchronizer needs two.
+
+3 Data flow
+===========
+
+3.1 Units
+---------
+
+The units are listed in data-flow order below. Each is one module in its own
+file under ``rtl/``.
+
+.. table:: Units
+
+   ===================  ===========  ===========================================
+   Module               Domain       Function
+   ===================  ===========  ===========================================
+   ``bunch_input``      bunch        input registers, crossing counter,
+                                     acceptance, open handshake
+   ``cluster_fifo`` x2  both         8-word FIFO of 139-bit words, Gray pointers
+   ``core_control``     core         reset and flush sequencing, ``core_open``
+   ``pixel_writer``     core         bank writes, written-word lists, clearing
+   ``strip_window``     core         unpacking, parameter copy, eight-entry
+                                     window, issue
+   ``bank`` x10         core         SRAM wrapper with registered ports
+   ``align_xbar``       core         routes bank words to each lane's columns
+   ``match_lane``       core         candidate checks, smallest residual
+   ``framer``           core         frame buffers, order, cap, stub port
+   ``config_link``      core         packets, written parameter set, counters
+   ===================  ===========  ===========================================
+
+The wrappers ``clock_gate``, ``sync_2ff`` and ``reset_sync`` hold the only
+kit cells and synchronizers.
+
+3.2 Lookup pipeline
+-------------------
+
+A lookup without contention passes the stages below. Each row ends at a
+register.
+
+.. table:: Lookup pipeline
+
+   =====  ====================================================================
+   Cycle  Stage
+   =====  ====================================================================
+   1      issue picks up to ``LANES`` entries with disjoint bank masks
+   2      bank read address selected by mask, registered at the macro
+   3      SRAM samples the address
+   4      SRAM read, data registered at the macro pins
+   5      crossbar selects 8 candidate entries per lane
+   6      candidate checks (generation, window, row range)
+   7      smallest residual over the 8 candidates
+   8      stub registered, framer entry
+   =====  ====================================================================
+
+Eight cycles are used of the twelve allowed. The crossbar stage carries up to
+2.5 mm of repeated wire and is the one that a further stage would split.
+
+4 Memories and slot protocol
+============================
+
+4.1 Bank layout
+---------------
+
+Bank *b* holds the four-column groups *g* with *g* mod 10 = *b*, 24 groups a
+bank. The word address is {ring slot[2:0], *g* div 10}. The ring has eight
+slots, so 192 of the 256 words are used. Word indices 24 to 31 are never
+written and stay empty. They are the guard words beyond both sensor edges,
+because the group index is taken by floor division (group -1 gives index 31,
+group 240 gives index 24).
+
+A word holds four 8-bit column entries, column *c* mod 4 at bits
+[8(c mod 4)+7 : 8(c mod 4)]. An entry is {valid, generation, half, row[3:0],
+0}. Port A writes whole words, so ``A_BM`` is tied high. Port B reads.
+``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST ports are inactive.
+
+4.2 Ring sequence
+-----------------
+
+The core numbers the crossings that it accepts with a 4-bit ring sequence
+number *q*, which starts at 0 after each reset. The ring slot is *q* mod 8 and
+the generation is bit 3 of *q*. The crossing number is not used for this,
+because discarded crossings leave gaps in it, and after a gap of eight a
+stale word would carry a matching generation bit.
+
+4.3 Slot ownership
+------------------
+
+Slot ownership follows four rules.
+
+1. The writer opens slot *s* for sequence *q* only after every lookup of
+   *q* - 8 has sampled its words and the slot's stale list is empty.
+2. Issue reads a slot only after the writer has closed it.
+3. The writer writes each word that the crossing touches exactly once, with all
+   four columns, so that columns not named by the crossing are empty.
+4. The words that *q* - 8 wrote and *q* did not rewrite hold the generation
+   that *q* + 8 will have. They form the slot's stale list, which is cleared
+   on idle port A cycles only after every lookup of *q* has sampled its words,
+   and before the slot opens for *q* + 8.
+
+Rule 4 keeps port A away from every word that a lookup may still read: a
+clear of a stale word during a read of the same word could return a mix of
+the old and new entry, with the valid bit of one and the generation of the
+other. Port A and port B therefore never access one word in the same cycle,
+which the bank wrapper asserts in simulation.
+
+A lookup counts as complete three cycles after it is issued, when the SRAM
+has sampled its address. The strip window reports the oldest sequence with
+an incomplete lookup, and the writer compares against it.
+
+4.4 Writer throughput
+---------------------
+
+The writer handles one crossing at a time. It merges the crossing's clusters
+by group, and every bank writes one word a cycle, so a crossing takes as many
+cycles as its most loaded bank. For six random clusters that averages 1.98
+cycles, against 3.33 available. Clearing the previous occupant's words in the
+same pass would need 3.0 cycles on average, 4.0 with a cycle to load each
+crossing, which is why stale words are cleared later on idle cycles.
+
+5 Strip window and issue
+========================
+
+The unpacker takes a strip word only after the writer has closed the same
+crossing. It drops slots that are not looked up (Section 3.4 of the interface)
+and computes for every remaining cluster, with the offset *d* of its own chip:
+
+* the first column *c0* = floor((*H* + *d* - 7) / 2),
+* the groups *g0* = floor(*c0* / 4), *g0* + 1 and *g0* + 2,
+* the 10-bit bank mask and the three word indices,
+* the crossbar select (*g0* mod 10 and *c0* mod 4),
+* the bend base 2 *c0* - (*H* + *d*), which is -7 or -8.
+
+The entry then carries its window, row range, segment, position in frame,
+strip slot and frame buffer, so that the lanes need no parameter set.
+
+The issue choice is one greedy pass, oldest entry first, that takes an entry
+when its mask is disjoint from the masks already taken, up to ``LANES``
+entries. The pass, the removal of the picked entries, the compaction of the
+rest and the refill form a one-cycle loop, which contains no arithmetic.
+
+At the first crossing of each frame the unpacker copies the written parameter
+set, allocates the next frame buffer in the framer (waiting while it is still
+being sent), and tells the framer the frame number, cap, tag and restart flag.
+When it takes a crossing of a later frame, it closes the current frame with
+the number of lookups and accepted crossings that the frame holds.
+
+6 Framer
+========
+
+The framer holds two frame buffers of 64 stubs, one place for each crossing
+position and strip slot. Each lookup result, with or without a stub, is
+counted against its frame. A frame is complete when it is closed and all its
+lookups have reported. Complete frames leave in the order they were allocated:
+a header, then the stubs in place order, two a word, up to the frame's cap.
+The buffer is freed when the last word has been transferred.
+
+With 48 stubs a frame the port needs 25 of the 26.6 cycles of a frame.
+
+7 Floorplan
+===========
+
+Utilization is the area of the placed standard cells (fill and decap excluded)
+plus the macros, divided by the core area. Placement starts at 49% with the
+scan-inserted netlist. The ten macros (702.83 x 136.97 um each, 0.963 mm2 in
+all) stand in four rows, placed only as R0 or MX so that their Metal4 supply
+pins run north-south under Metal5 straps.
+
+.. table:: Macro rows
+
+   ===============  =====  ===========  ===================================
+   Row              Banks  Orientation  Pins face
+   ===============  =====  ===========  ===================================
+   north edge       3      R0           south, into the north canyon
+   centre, upper    2      MX           north, into the north canyon
+   centre, lower    2      R0           south, into the south canyon
+   south edge       3      MX           north, into the south canyon
+   ===============  =====  ===========  ===================================
+
+Each canyon runs east-west and holds the bank registers within 60 um of the
+pins. The centre pairs leave a west junction, which holds the FIFOs, the
+writer and the window, and an east junction, which holds the crossbar, the
+lanes and the framer next to the stub pins. The configuration link sits under
+the north pins. The south-west corner is free of macros for the clock and
+reset entry and the test pins. Halos are 10 um on the pin and back edges and
+40 um at the macro ends.
+
+No macro, and no north or south pin, lies in the east 6% of the width, so that
+the reduced outline removes that strip without a new floorplan. The east pins
+form one ordered group.
+
+8 Clock tree and power grid
+===========================
+
+The core clock enters at the south-west corner and climbs the west junction to
+two spines, one along each canyon. Leaves have a fanout of 8 at most.
+Insertion delay from ``clk`` to every sink, macro clock pins included, is at
+most 3.0 ns, and skew is at most 0.6 ns at every corner. The bunch clock
+drives only the west junction.
+
+The grid has Metal1 rails, Metal5 straps east-west and TopMetal1 straps
+north-south. Over each macro the Metal5 straps cross its Metal4 ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins. The TopMetal1 straps are the block's supply
+pins. Static drop is at most 3% per rail.
+
+9 Budgets
+=========
+
+The main budgets are listed below.
+
+.. table:: Budgets
+
+   ==================  ========================================================
+   Item                Budget
+   ==================  ========================================================
+   SRAM read           clock to ``B_DOUT`` up to 5.5 ns slow, 5.8 ns with
+                       derate, about 1.3 ns left for wire and setup
+   SRAM input hold     up to 1.16 ns slow and 0.40 ns fast, on 52
+                       register-driven pins a bank
+   issue loop          greedy pass over 8 entries, compaction and refill
+   crossbar            up to 2.5 mm of repeated wire and a 40-to-1 select
+   output              two stubs a cycle, 25 of 26.6 cycles a frame
+   growth              cell area from placement to routing within 17%
+   ==================  ========================================================
