@@ -1,0 +1,72 @@
+# ===========================================================================
+# tools.mk  Synthesis and equivalence targets
+# ===========================================================================
+
+LANES        ?= 3
+SYN_DIR      ?= build/syn
+SYN_THREADS  ?= 8
+SYN_SDC      ?= constraints/portofino.sdc
+PDK_ROOT     ?= /opt/pdk
+
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES ?= rtl/portofino_pkg.sv $(filter-out rtl/portofino_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+KIT_REF  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STD_LIB  := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: synth equiv
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+synth: $(SYN_DIR)/portofino.v
+
+# A change of LANES alone must rebuild the netlist.
+$(SYN_DIR)/lanes.$(LANES):
+	mkdir -p $(SYN_DIR)
+	rm -f $(SYN_DIR)/lanes.*
+	touch $@
+
+$(SYN_DIR)/portofino.v: tools/synth.tcl $(wildcard constraints/*.sdc) $(RTL_FILES) $(SYN_DIR)/lanes.$(LANES)
+	rm -rf $(SYN_DIR)/stages
+	gatesyn tools/synth.tcl $(SYN_DIR) $(LANES) $(SYN_THREADS) $(SYN_SDC) $(RTL_FILES) \
+	  > $(SYN_DIR)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/synth.log; false; }
+	grep -E "FLOW-04[012]" $(SYN_DIR)/synth.log
+	cat $(SYN_DIR)/summary.txt
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+# EQUIV_NETLIST may name a later netlist of the flow. With EQUIV_STITCHED=1
+# the scan outputs are taken off both sides, since the RTL ties them low.
+EQUIV_NETLIST  ?= $(SYN_DIR)/portofino.v
+EQUIV_STITCHED ?= 0
+EQUIV_BUDGET   ?= 3600
+EQUIV_DIR      := $(SYN_DIR)/equiv
+
+ifeq ($(EQUIV_STITCHED),1)
+EQUIV_REMOVE := --remove-port scan_out
+EQUIV_EDIT   := -e '1,/);/ s/[[:space:]]*scan_out,//' -e 's/^\([[:space:]]*\)output \(.*\)scan_out;/\1wire \2scan_out;/'
+endif
+
+# eqcheck refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one level down.
+equiv: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)
+	gatesyn ref --top portofino --lib $(STD_LIB) --lib $(SRAM_LIB) -G LANES=$(LANES) \
+	  --ignore-assertions $(EQUIV_REMOVE) --findings $(EQUIV_DIR)/findings.txt \
+	  -o $(EQUIV_DIR)/reference.v $(RTL_FILES)
+	sed $(EQUIV_EDIT) -e '' $(EQUIV_NETLIST) > $(EQUIV_DIR)/portofino.v
+	sed -e "s#@LIBERTY@#'$(STD_LIB)', '$(SRAM_LIB)'#" \
+	    -e "s#@HINTS@#'stages'#" \
+	    -e "s#@BUDGET@#$(EQUIV_BUDGET)#" \
+	    -e "s#@THREADS@#$(SYN_THREADS)#" \
+	    tools/eqcheck/portofino.yaml.in > $(EQUIV_DIR)/portofino.yaml
+	cd "$$(readlink -f $(SYN_DIR))" && eqcheck --config equiv/portofino.yaml
