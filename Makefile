@@ -1,0 +1,113 @@
+# ===========================================================================
+# Makefile  Portofino-SF build, checks and hand-off views
+# ===========================================================================
+
+SHELL       := /bin/bash
+PDK_ROOT    ?= /opt/pdk
+FLOW_HOME   ?= /opt/orfs/flow
+NUM_CORES   ?= 8
+SIGNOFF     ?= signoff
+CONFIG      := signoff/portofino.toml
+
+export PDK_ROOT FLOW_HOME
+
+.PHONY: all test ci bench mutants model place placed-checks early check-floorplan \
+        check-floorplan-bad picture equiv-placed clean FORCE
+
+all: place
+
+include tools/tools.mk
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stamp is rewritten only when the hash of its inputs changes, so stages
+# rerun on a change of content and never on a change of date alone.
+build/stamp/%.sha: FORCE
+	@mkdir -p $(@D)
+	@cat $(sort $(STAMP_$*)) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+STAMP_place := $(SYN_DIR)/portofino.v $(wildcard flow/*.tcl flow/*.mk) flow/config.mk \
+               constraints/portofino.sdc tools/flow.mk
+
+# ---------------------------------------------------------------------------
+# Layout through placement
+# ---------------------------------------------------------------------------
+
+FLOW_RESULTS := build/flow/results/ihp-sg13g2/portofino/base
+FLOW         := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(NUM_CORES)
+PLACED_DEF   := $(FLOW_RESULTS)/3_place.odb.def
+
+place: $(PLACED_DEF)
+
+$(PLACED_DEF): build/stamp/place.sha $(SYN_DIR)/portofino.v
+	rm -rf build/flow/results build/flow/logs build/flow/reports build/flow/objects
+	$(FLOW) synth > build/flow/flow.log 2>&1
+	$(FLOW) -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc \
+	  place >> build/flow/flow.log 2>&1 || { tail -30 build/flow/flow.log; false; }
+	$(FLOW) 2_floorplan.odb.def 3_place.odb.def >> build/flow/flow.log 2>&1
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_placed_timing \
+	  >> build/flow/flow.log 2>&1
+	cp build/flow/logs/ihp-sg13g2/portofino/base/3_placed_timing.log build/flow/placed_timing.log
+
+# ---------------------------------------------------------------------------
+# Checks of the placed design
+# ---------------------------------------------------------------------------
+
+check-floorplan: $(PLACED_DEF)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DEF=$(CURDIR)/$(FLOW_RESULTS)/2_floorplan.odb.def
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_placed \
+	  CHECK_DEF=$(CURDIR)/$(PLACED_DEF)
+
+# The check must refuse a bank moved into the east strip.
+check-floorplan-bad: $(PLACED_DEF)
+	mkdir -p build/flow/bad
+	python3 flow/misplace_bank.py $(PLACED_DEF) build/flow/bad/bank_east.def
+	! $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_bad \
+	  CHECK_DEF=$(CURDIR)/build/flow/bad/bank_east.def
+
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
+
+picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen $(FLOW) run OPENROAD_EXE=$$(command -v openroad) \
+	  RUN_SCRIPT=$(CURDIR)/flow/placed_image.tcl RUN_LOG_NAME_STEM=placed_image \
+	  IMAGE_DEF=$(CURDIR)/$(PLACED_DEF) IMAGE_FILE=$(CURDIR)/build/flow/placed.png
+
+placed-checks: check-floorplan check-floorplan-bad early
+
+# The last netlist of the placement flow, compared with the RTL.
+build/flow/placed.v: $(PLACED_DEF)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist \
+	  NETLIST_ODB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb NETLIST_OUT=$(CURDIR)/$@
+
+equiv-placed: build/flow/placed.v
+	$(MAKE) equiv EQUIV_NETLIST=build/flow/placed.v
+
+# ---------------------------------------------------------------------------
+# Function
+# ---------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+
+model:
+	$(MAKE) -C model/murphi model
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+test: ci
+
+ci: mutants synth place placed-checks equiv-placed
+
+clean:
+	rm -rf build/syn build/flow build/stamp build/signoff

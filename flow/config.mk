@@ -1,0 +1,68 @@
+# ============================================================================
+# config.mk  Flow settings of the portofino block
+# ============================================================================
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export DESIGN_NAME     = portofino
+export DESIGN_NICKNAME = portofino
+export PLATFORM        = ihp-sg13g2
+export WORK_HOME      ?= $(PROJECT_DIR)/build/flow
+
+-include $(PROJECT_DIR)/tools/flow.mk
+
+# ----------------------------------------------------------------------------
+# Netlist, constraints and views
+# ----------------------------------------------------------------------------
+
+# The flow's SDC leaves the scan controls free, so that shift paths are
+# repaired too. Placed timing is reported in the functional mode.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/syn/portofino.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/portofino.sdc
+export FUNC_SDC_FILE        = $(PROJECT_DIR)/constraints/portofino_func.sdc
+
+PDK_ROOT          ?= /opt/pdk
+export SRAM_MASTER = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR           = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export ADDITIONAL_LEFS      += $(SRAM_DIR)/lef/$(SRAM_MASTER).lef
+export ADDITIONAL_GDS       += $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
+export ADDITIONAL_SLOW_LIBS += $(SRAM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS += $(SRAM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  += $(SRAM_DIR)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
+
+export CORNERS = slow fast
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The flow's own outline from these counts plain flops. After the scan
+# swap, outline.tcl draws it again from the area that is placed.
+export CORE_UTILIZATION   = 49
+export CORE_ASPECT_RATIO  = 0.5
+export CORE_MARGIN        = 10
+export EAST_STRIP_PERCENT = 6
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+
+export MAKE_TRACKS       = $(FLOW_DIR)/tracks.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO      = 40 10
+export BANK_REGISTER_BAND    = 60
+export PIN_LAYER_EAST_WEST   = Metal3
+export PIN_LAYER_NORTH_SOUTH = Metal4
+
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
