@@ -190,7 +190,7 @@ set_input_delay -clock clk    0.0 [get_ports rst_n]
 set_input_delay -clock bx_clk 0.0 [get_ports bx_rst_n]
 
 # rst_n and bx_rst_n are asynchronous. In operation they reach only the reset
-# synchronizers and the bunch reset request synchronizer, and under test_mode
+# synchronizers and the two bunch reset request synchronizers, and under test_mode
 # the bypass takes them to every clear. Each path is bounded to 7.5 ns
 # without clock latency and its removal check is dropped.
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n bx_rst_n}]

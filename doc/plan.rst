@@ -95,6 +95,16 @@ This is needed because the writer's lists of written words are lost.
 ``bx_closed`` rises one bunch cycle after the write pointers reach 0, so the
 Gray pointer that the core sees has settled at 0 before the core can open.
 
+A bunch reset stops writes at once, but the write pointers have no
+asynchronous reset. They are cleared by the write-side flush, which follows
+``bx_rst_n`` through a second two-stage synchronizer on ``bx_clk``
+(``u_run_sync``), so they move at the third edge of ``bx_clk`` at the
+earliest, 49.9 ns after the reset asserts. The core has seen the request and
+dropped ``core_open`` within three edges of ``clk`` (22.5 ns), so a read side
+never sees its write pointer jump while it is open. Without this, a read side
+could pop stale words in the cycles before the flush and move the counters
+that a bunch reset keeps.
+
 The minimum reset length of 50 ns covers two ``bx_clk`` edges for the bunch
 reset synchronizer and six ``clk`` edges, of which the two-stage request
 synchronizer needs two.
@@ -191,15 +201,17 @@ Slot ownership follows four rules.
 2. Issue reads a slot only after the writer has closed it.
 3. The writer writes each word that the crossing touches exactly once, with all
    four columns, so that columns not named by the crossing are empty.
-4. The words that *q* - 8 wrote and *q* did not rewrite hold the generation
-   that *q* + 8 will have. They form the slot's stale list, which is cleared
-   on idle port A cycles only after every lookup of *q* has sampled its words,
-   and before the slot opens for *q* + 8.
+4. The words that *q* wrote form the slot's list. They are cleared on idle
+   port A cycles only after every lookup of *q* has sampled its words, and
+   before the slot opens for *q* + 8, so every slot is empty when it opens.
 
 Rule 4 keeps port A away from every word that a lookup may still read: a
-clear of a stale word during a read of the same word could return a mix of
-the old and new entry, with the valid bit of one and the generation of the
-other. Port A and port B therefore never access one word in the same cycle,
+clear during a read of the same word could return a mix of the old and new
+entry, with the valid bit of one and the generation of the other. Clearing
+every word of the list, rather than only those that the next crossing will
+not rewrite, needs no comparison between the lists and half their storage.
+The generation bit is then a second guard, since no stale word survives to a
+crossing of the same generation. Port A and port B therefore never access one word in the same cycle,
 which the bank wrapper asserts in simulation.
 
 A lookup counts as complete three cycles after it is issued, when the SRAM
@@ -214,7 +226,10 @@ by group, and every bank writes one word a cycle, so a crossing takes as many
 cycles as its most loaded bank. For six random clusters that averages 1.98
 cycles, against 3.33 available. Clearing the previous occupant's words in the
 same pass would need 3.0 cycles on average, 4.0 with a cycle to load each
-crossing, which is why stale words are cleared later on idle cycles.
+crossing, which is why old words are cleared later on idle cycles. The next
+crossing is loaded while the last words of the current one are written, and
+the lists of two consecutive slots are cleared side by side. With the input
+never empty the writer then takes 2.17 cycles a crossing.
 
 5 Strip window and issue
 ========================

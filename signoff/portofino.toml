@@ -57,8 +57,8 @@ reason = "open handshake levels, each held until the other side has answered"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["bx_rst_n"]
-to     = ["u_control.u_flush_sync.meta"]
-reason = "the bunch reset pin is sampled in the core as a level request to flush the data path"
+to     = ["u_control.u_flush_sync.meta", "u_bunch.u_run_sync.meta"]
+reason = "the bunch reset pin is sampled as a level request: in the core to flush the data path, and on bx_clk to clear the FIFO write pointers two edges late"
 
 [[crossing]]
 scheme = "reset"
