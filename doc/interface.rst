@@ -89,8 +89,11 @@ the frame is *n* mod 8.
 
 A crossing is accepted into both cluster FIFOs or into neither. It is
 discarded when the block is closed (during and after a reset, Section 8) or
-when either FIFO is full, which happens only under back-pressure on the stub
-port. There is no ready signal on the cluster buses. Discarded crossings are
+when either FIFO is full. The FIFOs fill under back-pressure on the stub port,
+and also when the pixel clusters of many consecutive crossings fall into one
+bank, because a bank takes one word a core cycle and a crossing lasts 3.33
+core cycles. Random traffic of up to eight clusters a crossing never fills
+them. There is no ready signal on the cluster buses. Discarded crossings are
 counted (Section 7).
 
 3.3 Pixel slots
@@ -292,8 +295,12 @@ last column.
 Bits [7:2] of WIDTH read as 0. The counters are 16 bits wide and stop at
 0xFFFF. Reading a counter's low byte returns it and copies the high byte into a
 holding register, which a read of the high byte returns, so that a counter is
-read whole. The counters change while traffic runs, and their value is taken
-at the transfer of the low byte's read command.
+read whole. The counters change while traffic runs. A register's value is
+taken when the first byte of the answer (the echoed command) is transferred,
+and the high byte of a counter is copied at the same edge.
+
+A write to CLEAR in the same cycle as a count leaves the counter at 0, and it
+also clears the holding registers. Each counter has its own holding register.
 
 DISCARDED counts the crossing numbers skipped between consecutive accepted
 crossings. For the first crossing accepted after a reset it adds the
@@ -317,8 +324,8 @@ they all arrive before that frame starts, which the tags in the headers show.
 
 Configuration writes and reads are independent of the cluster traffic and of
 the stub port, and their order against frames is free apart from the rule of
-Section 6.3. A read of a counter during traffic returns its value at that
-moment.
+Section 6.3. A read of a counter during traffic returns its value when the
+answer's first byte is transferred.
 
 7 Counters and losses
 =====================
@@ -407,7 +414,7 @@ two requests can meet.
    two pixel clusters in one column            lower slot kept, upper counted as a collision
    two strip clusters at one position          both looked up, each may give a stub
    configuration write against a frame         the frame keeps the set copied at its start
-   read-back during traffic                    value at the read command, order free
+   read-back during traffic                    value at the answer's first byte, order free
    reset during a FIFO transfer                the crossing is dropped with the FIFO contents
    ``stub_ready`` low                          held word stays until transfer, input discards
    ``rst_n`` and ``bx_rst_n`` together         as ``rst_n``, the counter restarts at 0

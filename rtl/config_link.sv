@@ -70,7 +70,16 @@ module config_link
   assign command_read  = in_transfer && !expect_data && (cfg_in_data[7:6] == OP_READ);
   assign command_write = in_transfer && !expect_data && (cfg_in_data[7:6] == OP_WRITE);
   assign data_write    = in_transfer && expect_data;
-  assign read_addr     = cfg_in_data[5:0];
+
+  // The read address is registered with the command, so the register
+  // multiplexer never sits behind the input pins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_addr <= '0;
+    end else if (command_read) begin
+      read_addr <= cfg_in_data[5:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,11 +154,17 @@ module config_link
   assign increment[COLLISIONS] = 16'(collision_inc);
   assign increment[LOOKUPS]    = 16'(lookup_inc);
 
-  // A counter's low byte read copies its high byte for the next read
+  logic answer_value;
+  logic answer_take;
+
+  // A counter is read when the echo of its low byte's command leaves, which
+  // also copies its high byte for the next read
+  assign answer_take = cfg_out_valid && cfg_out_ready && !answer_value;
+
   always_comb begin
     for (int n = 0; n < COUNTERS; n++) begin
       count_sum[n] = {1'b0, count[n]} + {1'b0, increment[n]};
-      snapshot[n]  = command_read && (read_addr == ADDR_COUNT + 6'(2*n));
+      snapshot[n]  = answer_take && (read_addr == ADDR_COUNT + 6'(2*n));
     end
   end
 
@@ -220,9 +235,6 @@ module config_link
   // Read answer
   // ---------------------------------------------------------------------------
 
-  logic       answer_value;
-  logic [7:0] answer_byte;
-
   // cfg_in_ready leaves reset low and rises at the first edge after release
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -230,15 +242,13 @@ module config_link
       cfg_out_valid <= 1'b0;
       cfg_out_data  <= '0;
       answer_value  <= 1'b0;
-      answer_byte   <= '0;
     end else if (command_read) begin
       cfg_in_ready  <= 1'b0;
       cfg_out_valid <= 1'b1;
       cfg_out_data  <= cfg_in_data;
       answer_value  <= 1'b0;
-      answer_byte   <= read_value;
-    end else if (out_transfer && !answer_value) begin
-      cfg_out_data  <= answer_byte;
+    end else if (answer_take) begin
+      cfg_out_data  <= read_value;
       answer_value  <= 1'b1;
     end else if (out_transfer) begin
       cfg_in_ready  <= 1'b1;
