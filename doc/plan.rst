@@ -253,8 +253,9 @@ entries. The pass, the removal of the picked entries, the compaction of the
 rest and the refill form a one-cycle loop, which contains no arithmetic.
 
 At the first crossing of each frame the unpacker copies the written parameter
-set, allocates the next frame buffer in the framer (waiting while it is still
-being sent), and tells the framer the frame number, cap, tag and restart flag.
+set, allocates the next frame buffer in the framer (waiting until that
+buffer's previous frame has sent its header), and tells the framer the frame
+number, cap, tag and restart flag.
 When it takes a crossing of a later frame, it closes the current frame with
 the number of lookups and accepted crossings that the frame holds.
 
@@ -266,9 +267,18 @@ position and strip slot. Each lookup result, with or without a stub, is
 counted against its frame. A frame is complete when it is closed and all its
 lookups have reported. Complete frames leave in the order they were allocated:
 a header, then the stubs in place order, two a word, up to the frame's cap.
-The buffer is freed when the last word has been transferred.
 
-With 48 stubs a frame the port needs 25 of the 26.6 cycles of a frame.
+With 48 stubs a frame the port needs 25 of the 26.6 cycles of a frame. A
+buffer that stayed allocated until its last word had left would be held for
+about 62 cycles (26.6 filling, about 10 for the last lookups, up to 25
+sending), more than the 53.2 cycles that two alternating buffers allow, and
+the sustained workload then fell to 1.32 lookups a cycle with crossings
+discarded. A buffer is therefore offered to the next frame as soon as its
+header word has left the pick stage. The framer reports for each buffer and
+crossing row whether a stub of the frame being sent still waits there
+(``row_free``), and the window issues an entry only when its row is free. Rows
+only change from busy to free while a buffer holds one frame, so the check
+can be made a cycle early, off the issue loop.
 
 7 Floorplan
 ===========

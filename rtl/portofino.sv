@@ -203,6 +203,7 @@ module portofino
   logic [LANES-1:0]             issue_valid;
   lookup_t [LANES-1:0]          issue;
   logic [1:0]                   fbuf_free;
+  logic [1:0][7:0]              row_free;
   logic                         frame_open_valid;
   frame_open_t                  frame_open;
   logic                         frame_close_valid;
@@ -226,6 +227,7 @@ module portofino
     .issue             (issue),
     .lookup_inc        (lookup_inc),
     .fbuf_free         (fbuf_free),
+    .row_free          (row_free),
     .frame_open_valid  (frame_open_valid),
     .frame_open        (frame_open),
     .frame_close_valid (frame_close_valid),
@@ -302,6 +304,7 @@ module portofino
     .result_valid      (result_valid),
     .result            (result),
     .fbuf_free         (fbuf_free),
+    .row_free          (row_free),
     .frame_open_valid  (frame_open_valid),
     .frame_open        (frame_open),
     .frame_close_valid (frame_close_valid),
