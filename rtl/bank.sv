@@ -111,6 +111,10 @@ module bank
 
   // The macro has no conflict handling. The slot rules keep the two ports off
   // one word in every cycle, and this checks them in simulation.
-  a_b_apart : assert property (@(posedge clk) !(a_enable && b_enable && a_addr == b_addr));
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      a_b_apart : assert (!(a_enable && b_enable && a_addr == b_addr));
+    end
+  end
 
 endmodule

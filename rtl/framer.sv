@@ -568,7 +568,7 @@ module framer
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!flush) begin
+    if (rst_n && !flush) begin
       for (int l = 0; l < LANES; l++) begin
         if (result_valid[l]) begin
           assert (state[result[l].fbuf] inside {BUF_OPEN, BUF_CLOSED});
