@@ -5,7 +5,7 @@
 module portofino
   import portofino_pkg::*;
 #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
