@@ -2,7 +2,7 @@
 # tools.mk  Synthesis and equivalence targets
 # ===========================================================================
 
-LANES        ?= 3
+LANES        ?= 2
 SYN_DIR      ?= build/syn
 SYN_THREADS  ?= 8
 SYN_SDC      ?= constraints/portofino.sdc
@@ -50,9 +50,17 @@ EQUIV_STITCHED ?= 0
 EQUIV_BUDGET   ?= 3600
 EQUIV_DIR      := $(SYN_DIR)/equiv
 
+# Before stitching, the scan flops' SCD pins are open. With scan_en held at 0
+# they carry no function, so EQUIV_OPEN_SCAN=1 ties them low in the copy
+# that is compared.
+EQUIV_OPEN_SCAN ?= 0
+ifeq ($(EQUIV_OPEN_SCAN),1)
+EQUIV_EDIT += -e '/^[[:space:]]*sg13g2_sdf/,/);/ s/^\([[:space:]]*\)\.SCE(/\1.SCD(1'"'"'b0),\n\1.SCE(/'
+endif
+
 ifeq ($(EQUIV_STITCHED),1)
 EQUIV_REMOVE := --remove-port scan_out
-EQUIV_EDIT   := -e '1,/);/ s/[[:space:]]*scan_out,//' -e 's/^\([[:space:]]*\)output \(.*\)scan_out;/\1wire \2scan_out;/'
+EQUIV_EDIT   += -e '1,/);/ s/[[:space:]]*scan_out,//' -e 's/^\([[:space:]]*\)output \(.*\)scan_out;/\1wire \2scan_out;/'
 endif
 
 # eqcheck refuses paths through links and inputs in its own folder, so it
