@@ -26,8 +26,7 @@ include tools/tools.mk
 # rerun on a change of content and never on a change of date alone.
 build/stamp/%.sha: FORCE
 	@mkdir -p $(@D)
-	@cat $(sort $(STAMP_$*)) | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.$$$$; cat $(sort $(STAMP_$*)) | sha256sum > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 
 STAMP_place := $(SYN_DIR)/portofino.v $(wildcard flow/*.tcl flow/*.mk) flow/config.mk \
                constraints/portofino.sdc tools/flow.mk
@@ -86,7 +85,7 @@ build/flow/placed.v: $(PLACED_DEF)
 	  NETLIST_ODB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb NETLIST_OUT=$(CURDIR)/$@
 
 equiv-placed: build/flow/placed.v
-	$(MAKE) equiv EQUIV_NETLIST=build/flow/placed.v
+	$(MAKE) equiv EQUIV_NETLIST=build/flow/placed.v EQUIV_OPEN_SCAN=1
 
 # ---------------------------------------------------------------------------
 # Function
