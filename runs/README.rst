@@ -1,0 +1,43 @@
+.. ===========================================================================
+.. README.rst  Table of layout and sign-off runs
+.. ===========================================================================
+
+======================
+Portofino-SF runs
+======================
+
+1 Runs
+======
+
+Every run that decided something is listed below, with the commit whose
+sources it used. Setup figures are at the slow corner (1.08 V, 125 C) in mode
+``func``, with 5% OCV and the setup uncertainty, and ideal clocks before the
+clock tree. Area is the standard-cell area without fill. A dash means that the
+stage did not produce the figure.
+
+.. table:: Runs
+
+   ===========  =========  =======================  ========  ========  ======  =========  =====  ===========  ==================
+   Run          Commit     Stage                    WNS (ns)  TNS (ns)  Hold    Overflow   DRC    Cells        Std area (um2)
+   ===========  =========  =======================  ========  ========  ======  =========  =====  ===========  ==================
+   syn-1        f246806    synthesis, LANES=3       -         -         -       -          -      58,589       960,482
+   syn-2        ef1acfc    synthesis, LANES=2       -         -         -       -          -      54,320       897,364
+   place-1      3d92965+   detailed placement, 3    -0.347    -1.353    -       0.098      -      58,201       1,144,121
+   place-2      ef1acfc    detailed placement, 2    +0.193    0.000     -       0.094      -      54,320       1,115,831
+   grt-trial    ef1acfc    stock tree, global rte.  +0.34     0.00      -       0          -      -            -
+   ===========  =========  =======================  ========  ========  ======  =========  =====  ===========  ==================
+
+The records below give the reasons.
+
+.. table:: Records
+
+   ===============================  ==================================================
+   Record                           Decision
+   ===============================  ==================================================
+   ``synthesis_lanes.rst``          cell counts and the choice of two lanes
+   ``framer_throughput.rst``        frame buffers offered again once their header left
+   ``placement.rst``                placed timing, floorplan figures and the next fixes
+   ``signoff_excerpts.rst``         bench, mutants and early sign-off lines
+   ===============================  ==================================================
+
+``placed.png`` is the placed layout of run place-2.

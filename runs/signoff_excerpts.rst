@@ -1,0 +1,55 @@
+.. ===========================================================================
+.. signoff_excerpts.rst  Lines from the sign-off reports
+.. ===========================================================================
+
+===========================
+Sign-off report excerpts
+===========================
+
+1 Function
+==========
+
+``signoff run signoff/portofino.toml --only lock,design,bench,mutants`` on the
+sources of commit ef1acfc, in 6 minutes on six cores::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 93 s
+   PASS  mutants      2 of 2 items passed, 361 s
+   all: 90 % (at least 85), 27 of 30 caught (6 others proved equivalent)
+   control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   figures: bench_lookups_per_cycle=1.804 bench_dropped=0
+
+The survivors are listed below with what answers them.
+
+.. table:: Surviving mutants
+
+   ===  ======================================================  ==============================================
+   No   Mutant                                                  Answer
+   ===  ======================================================  ==============================================
+   10   ``u_control.seen_closed`` stuck at 1                    test with ``bx_clk`` stopped over a core reset
+   28   ``!stale_hit[b][f]`` stuck at 0 in the clear priority   test with eight pixel groups in one bank
+   29   ``!stale_hit[b][f]`` stuck at 1 in the clear priority   test with eight pixel groups in one bank
+   106  reset bypass select stuck at 0                          test of a reset with ``test_mode`` high
+   107  ``u_writer.clear_seq`` never reset                      see below
+   ===  ======================================================  ==============================================
+
+Mutant 107 cannot change a port: every core reset is followed by two cycles
+of flush, because the bunch reset request synchronizer leaves reset with the
+request asserted, and the flush clears ``clear_seq`` too.
+
+2 Early sign-off
+================
+
+``signoff run signoff/portofino.toml --early`` on the placed DEF of place-2, in
+43 s::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  exceptions   3 of 3 items passed, 42 s
+   PASS  constrained  19 of 19 items passed, 42 s
+   PASS  sdc          23 of 23 items passed, 43 s
+   note: 10219 scan pins have no driver yet, which only an early run allows
+   note: timed by set_max_delay alone, with no port budget: bx_rst_n, rst_n
+   figures: timed_endpoints=36790 exceptions=8 excepted_endpoints=17062 max_delays_ns=7.5
+
+The whole sign-off has not been run: the layout is not routed.
