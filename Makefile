@@ -26,7 +26,11 @@ include tools/tools.mk
 # rerun on a change of content and never on a change of date alone.
 build/stamp/%.sha: FORCE
 	@mkdir -p $(@D)
-	@new=$@.$$$$; cat $(sort $(STAMP_$*)) | sha256sum > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
+	@new=$@.$$$$; { cat $(sort $(STAMP_$*)); echo $(STAMP_VARS_$*); } | sha256sum > $$new; \
+	  cmp -s $$new $@ && rm $$new || mv $$new $@
+
+STAMP_synth      := tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc) $(RTL_FILES)
+STAMP_VARS_synth := LANES=$(LANES)
 
 STAMP_place := $(SYN_DIR)/portofino.v $(wildcard flow/*.tcl flow/*.mk) flow/config.mk \
                constraints/portofino.sdc tools/flow.mk
