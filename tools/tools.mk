@@ -26,13 +26,9 @@ SRAM_LIB := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08
 
 synth: $(SYN_DIR)/portofino.v
 
-# A change of LANES alone must rebuild the netlist.
-$(SYN_DIR)/lanes.$(LANES):
+# The stamp changes only with the content of the sources or with LANES.
+$(SYN_DIR)/portofino.v: build/stamp/synth.sha
 	mkdir -p $(SYN_DIR)
-	rm -f $(SYN_DIR)/lanes.*
-	touch $@
-
-$(SYN_DIR)/portofino.v: tools/synth.tcl $(wildcard constraints/*.sdc) $(RTL_FILES) $(SYN_DIR)/lanes.$(LANES)
 	rm -rf $(SYN_DIR)/stages
 	gatesyn tools/synth.tcl $(SYN_DIR) $(LANES) $(SYN_THREADS) $(SYN_SDC) $(RTL_FILES) \
 	  > $(SYN_DIR)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/synth.log; false; }
