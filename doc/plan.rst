@@ -214,9 +214,29 @@ The generation bit is then a second guard, since no stale word survives to a
 crossing of the same generation. Port A and port B therefore never access one word in the same cycle,
 which the bank wrapper asserts in simulation.
 
-A lookup counts as complete three cycles after it is issued, when the SRAM
-has sampled its address. The strip window reports the oldest sequence with
-an incomplete lookup, and the writer compares against it.
+The strip window reports, as the registered ``done_seq``, the oldest
+sequence with a lookup still in the unpack stage, the window or the issue
+register, and the writer compares against it. When none is pending,
+``done_seq`` is the sequence of the next strip word that the unpacker will
+take, not the writer's ``closed_seq``: otherwise a crossing closed in the
+cycle before its strip word is taken would already count as read, and its
+words could be cleared under a pending lookup. The register on ``done_seq``
+and the count of the issue register each add one edge between the SRAM's
+sample of the last read of a word and the first port A access to it. One of
+them alone is enough, so a later change to either path must keep the other.
+
+The sequence comparisons are made modulo 16 and are listed below. Every
+difference stays within 0 to 8.
+
+.. table:: Sequence comparisons
+
+   ===============================  ========================================
+   Decision                         Condition
+   ===============================  ========================================
+   unpacker takes strip word *q*    1 <= ``closed_seq`` - *q* <= 8
+   writer opens *q*                 *q* - ``done_seq`` < 8, slot list empty
+   writer clears the list of *o*    1 <= ``done_seq`` - *o* <= 8
+   ===============================  ========================================
 
 4.4 Writer throughput
 ---------------------
@@ -345,3 +365,21 @@ The main budgets are listed below.
    output              two stubs a cycle, 25 of 26.6 cycles a frame
    growth              cell area from placement to routing within 17%
    ==================  ========================================================
+
+10 Verification
+===============
+
+The slot ownership rules and the framer's crossing order were model-checked
+in Murphi (``make model``, outside CI) at a ring of two slots, the smallest
+size at which a writer, a clear and a read collide. A ring of four did not
+finish within five minutes. The models found the two ``done_seq`` rules of
+Section 4.3, each reproduced by ``make -C model/murphi model-variants``. They
+leave out three-bank lookups, order within a crossing, the cap, headers,
+parameter sets, resets and the configuration link, which the testbench
+covers.
+
+A Python reference model (``model/portofino_model.py``) written from the
+interface gives the expected words of the directed cases in ``tests/cases``,
+and ``model/issue_rate.py`` measures the issue rate. The self-checking
+testbench in ``tb/`` was written from the interface by a developer other than
+the RTL's authors. Its runs are listed in the testbench's own README.
