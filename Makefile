@@ -48,6 +48,7 @@ place: $(PLACED_DEF)
 
 $(PLACED_DEF): build/stamp/place.sha $(SYN_DIR)/portofino.v
 	rm -rf build/flow/results build/flow/logs build/flow/reports build/flow/objects
+	mkdir -p build/flow
 	$(FLOW) synth > build/flow/flow.log 2>&1
 	$(FLOW) -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc \
 	  place >> build/flow/flow.log 2>&1 || { tail -30 build/flow/flow.log; false; }
