@@ -312,6 +312,7 @@ module framer
 
   logic        out_load;
   logic        pick_load;
+  logic        skid_valid;
   logic        new_header;
   logic        new_pair;
   logic [6:0]  frame_stubs;
@@ -321,7 +322,7 @@ module framer
   logic        pair_last;
 
   always_comb begin
-    out_load  = pick_valid && (!stub_valid || stub_ready);
+    out_load  = pick_valid && !skid_valid;
     pick_load = !pick_valid || out_load;
 
     frame_stubs = stubs_seen[send_buf];
@@ -505,6 +506,31 @@ module framer
     transfer = stub_valid && stub_ready;
   end
 
+  // ---------------------------------------------------------------------------
+  // Port and skid registers
+  // ---------------------------------------------------------------------------
+
+  // The pick stage sees only the registered skid state, so stub_ready steers
+  // just the port and skid loads and stays off the send search.
+  logic [47:0] load_data;
+  logic [1:0]  load_stubs;
+  logic [6:0]  load_trunc;
+  logic        port_take;
+
+  logic [47:0] skid_data;
+  logic        skid_header;
+  logic        skid_last;
+  logic        skid_buf;
+  logic [1:0]  skid_stubs;
+  logic [6:0]  skid_trunc;
+
+  always_comb begin
+    load_data  = pick_header ? header_word : pair_word;
+    load_stubs = pick_header ? 2'd0 : (pick_pair ? 2'd2 : 2'd1);
+    load_trunc = pick_header ? pick_trunc : '0;
+    port_take  = !stub_valid || transfer;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stub_valid <= 1'b0;
@@ -522,14 +548,22 @@ module framer
       out_buf    <= 1'b0;
       out_stubs  <= '0;
       out_trunc  <= '0;
-    end else if (out_load) begin
+    end else if (port_take && skid_valid) begin
       stub_valid <= 1'b1;
-      stub_data  <= pick_header ? header_word : pair_word;
+      stub_data  <= skid_data;
+      out_header <= skid_header;
+      out_last   <= skid_last;
+      out_buf    <= skid_buf;
+      out_stubs  <= skid_stubs;
+      out_trunc  <= skid_trunc;
+    end else if (port_take && out_load) begin
+      stub_valid <= 1'b1;
+      stub_data  <= load_data;
       out_header <= pick_header;
       out_last   <= pick_last;
       out_buf    <= pick_buf;
-      out_stubs  <= pick_header ? 2'd0 : (pick_pair ? 2'd2 : 2'd1);
-      out_trunc  <= pick_header ? pick_trunc : '0;
+      out_stubs  <= load_stubs;
+      out_trunc  <= load_trunc;
     end else if (transfer) begin
       stub_valid <= 1'b0;
       stub_data  <= '0;
@@ -537,6 +571,30 @@ module framer
       out_last   <= 1'b0;
       out_stubs  <= '0;
       out_trunc  <= '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid  <= 1'b0;
+      skid_data   <= '0;
+      skid_header <= 1'b0;
+      skid_last   <= 1'b0;
+      skid_buf    <= 1'b0;
+      skid_stubs  <= '0;
+      skid_trunc  <= '0;
+    end else if (flush) begin
+      skid_valid  <= 1'b0;
+    end else if (out_load && !port_take) begin
+      skid_valid  <= 1'b1;
+      skid_data   <= load_data;
+      skid_header <= pick_header;
+      skid_last   <= pick_last;
+      skid_buf    <= pick_buf;
+      skid_stubs  <= load_stubs;
+      skid_trunc  <= load_trunc;
+    end else if (port_take) begin
+      skid_valid  <= 1'b0;
     end
   end
 
