@@ -17,6 +17,7 @@ export PDK_ROOT FLOW_HOME
 all: place
 
 include tools/tools.mk
+include flow/scan.mk
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -90,7 +91,7 @@ build/flow/placed.v: $(PLACED_DEF)
 	  NETLIST_ODB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb NETLIST_OUT=$(CURDIR)/$@
 
 equiv-placed: build/flow/placed.v
-	$(MAKE) equiv EQUIV_NETLIST=build/flow/placed.v EQUIV_OPEN_SCAN=1
+	$(MAKE) equiv EQUIV_NETLIST=build/flow/placed.v EQUIV_STITCHED=1
 
 # ---------------------------------------------------------------------------
 # Function
@@ -111,7 +112,7 @@ model:
 
 test: ci
 
-ci: mutants synth place placed-checks equiv-placed
+ci: mutants synth place placed-checks equiv-placed scan-check scan-check-bad
 
 clean:
 	rm -rf build/syn build/flow build/stamp build/signoff

@@ -433,6 +433,33 @@ proc driver_of {net} {
   return {}
 }
 
+# Follows a clock net back through buffers, inverters and clock gates to
+# its port.
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set source [driver_of $net]
+    if {[lindex $source 0] ne "inst"} {
+      return ""
+    }
+    set inst [lindex $source 1]
+    if {[[$inst getMaster] findMTerm GCLK] eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      return ""
+    }
+    set net [[$inst findITerm CLK] getNet]
+  }
+  return ""
+}
+
+# Synchronizer first stages (sync_2ff and reset_sync)
+proc is_first_stage {inst} {
+  regexp {\.meta(\$|$)} [$inst getName]
+}
+
 set plain      0
 set stray      0
 set stitched   0
@@ -468,11 +495,14 @@ if {$stray > 0} {
   violation "$stray scan flops take SCE from elsewhere than scan_en, such as $example_stray"
 }
 
-# Chains run from scan_in[n] to scan_out[n] and hold every register once
+# Chains run from scan_in[n] to scan_out[n], hold every register once, stay
+# on one clock and end on no synchronizer first stage
 set chains "not stitched"
 if {$stitched > 0} {
-  set chains  0
-  set visited [dict create]
+  set chains        0
+  set chain_lengths {}
+  set visited       [dict create]
+  set port_of       [dict create]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set output [$block findBTerm "scan_out\[$chain\]"]
     if {$output eq "NULL"} {
@@ -481,6 +511,7 @@ if {$stitched > 0} {
     }
     set source [driver_of [$output getNet]]
     set length 0
+    set clocks [dict create]
     while {[lindex $source 0] eq "inst"} {
       set inst [lindex $source 1]
       if {![is_scan_register [$inst getMaster]]} {
@@ -491,14 +522,30 @@ if {$stitched > 0} {
         violation "[$inst getName] is in two chains or a loop"
         break
       }
+      if {$length == 0 && [is_first_stage $inst]} {
+        violation "chain $chain ends on the synchronizer first stage [$inst getName]"
+      }
+      set clock_net [[$inst findITerm CLK] getNet]
+      if {![dict exists $port_of $clock_net]} {
+        dict set port_of $clock_net [clock_port $clock_net]
+      }
+      dict set clocks [dict get $port_of $clock_net] [$inst getName]
       dict set visited [$inst getName] $chain
       incr length
       set source [driver_of [[$inst findITerm SCD] getNet]]
+    }
+    if {[dict size $clocks] > 1} {
+      set examples {}
+      dict for {clock inst} $clocks {
+        lappend examples "$inst on '$clock'"
+      }
+      violation "chain $chain mixes clock domains: [join $examples {, }]"
     }
     if {$source ne [list port "scan_in\[$chain\]"]} {
       violation "chain $chain ends at [lindex $source end] after $length flops, not at scan_in\[$chain\]"
     } else {
       incr chains
+      lappend chain_lengths "$length on [join [dict keys $clocks] /]"
     }
   }
   if {[dict size $visited] != [llength $registers]} {
@@ -516,6 +563,9 @@ puts [format "  utilization   %.2f%%" $utilization]
 puts [format "  macros        %d in %d rows" [llength $macros] [llength $row_keys]]
 puts [format "  registers     %d, %d scan flops, chains %s" \
         [llength $registers] [expr {[llength $registers] - $plain}] $chains]
+if {[info exists chain_lengths] && [llength $chain_lengths] > 0} {
+  puts "  chain flops   [join $chain_lengths {, }]"
+}
 
 if {[llength $violations] > 0} {
   foreach message $violations {
