@@ -70,3 +70,24 @@ export TNS_END_PERCENT        = 100
 # Chains are stitched by location once the cells have a first placement
 export SCAN_CHAINS                   = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# clock_tree.tcl builds the core clock's trunk and spines and sets CTS_ARGS
+# for the leaf trees below its taps. Repair waits for the SDC to be read
+# again on the built tree, in post_cts.tcl.
+export CTS_TRUNK_CLOCK   = clk
+export CTS_BUNCH_CLOCK   = bx_clk
+export CTS_TRUNK_BUFFER  = sg13g2_buf_16
+export CTS_TRUNK_PITCH   = 400
+export CTS_SPINE_LEVELS  = 3
+export CTS_CLUSTER_SIZE  = 8
+export CTS_LEAF_SKEW     = 0.1
+export PRE_CTS_TCL       = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL      = $(FLOW_DIR)/post_cts.tcl
+export CTS_SDC_FILE      = $(SDC_FILE)
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.1

@@ -1,0 +1,247 @@
+# ============================================================================
+# clock_tree.tcl  Core clock trunk, canyon spines and tap nets
+# ============================================================================
+
+namespace eval ::clock_tree {
+
+variable block  [ord::get_db_block]
+variable dbu    [$block getDbUnitsPerMicron]
+variable core   [$block getCoreArea]
+variable master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
+variable pitch  [expr {$::env(CTS_TRUNK_PITCH) * $dbu}]
+variable trunk_insts {}
+variable trunk_nets  {}
+variable count 0
+
+# ----------------------------------------------------------------------------
+# Trunk buffers
+# ----------------------------------------------------------------------------
+
+proc clamp {value low high} {
+  return [expr {max($low, min($high, $value))}]
+}
+
+proc add_buffer {input x y} {
+  variable block
+  variable core
+  variable master
+  variable trunk_insts
+  variable count
+
+  set name   clock_trunk_$count
+  set output [odb::dbNet_create $block ${name}_net]
+  set inst   [odb::dbInst_create $block $master $name]
+  incr count
+
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $output setSigType CLOCK
+
+  set x [clamp $x [$core xMin] [expr {[$core xMax] - [$master getWidth]}]]
+  set y [clamp $y [$core yMin] [expr {[$core yMax] - [$master getHeight]}]]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+
+  lappend trunk_insts $inst
+  return $output
+}
+
+# Buffers go evenly along a Manhattan path, the last one on its end point,
+# so that no stretch of wire is longer than the pitch.
+proc repeat_along {input points} {
+  variable pitch
+  variable trunk_nets
+
+  set length 0
+  set legs {}
+  for {set i 0} {$i + 3 < [llength $points]} {incr i 2} {
+    lassign [lrange $points $i [expr {$i + 3}]] x0 y0 x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    lappend legs [list $x0 $y0 $x1 $y1 $leg]
+    set length [expr {$length + $leg}]
+  }
+
+  set stages [expr {max(1, int(ceil(double($length) / $pitch)))}]
+  set net $input
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set remaining [expr {double($length) * $stage / $stages}]
+    foreach leg $legs {
+      lassign $leg x0 y0 x1 y1 span
+      if {$remaining <= $span || $leg eq [lindex $legs end]} {
+        set share [expr {$span > 0 ? min(1.0, $remaining / $span) : 0.0}]
+        set x [expr {$x0 + ($x1 - $x0) * $share}]
+        set y [expr {$y0 + ($y1 - $y0) * $share}]
+        break
+      }
+      set remaining [expr {$remaining - $span}]
+    }
+    lappend trunk_nets $net
+    set net [add_buffer $net $x $y]
+  }
+  return $net
+}
+
+# Each level drives the centres of the two halves of its span, so every
+# tap lies behind the same number of buffers and length of wire.
+proc split_spine {input x y span levels} {
+  if {$levels == 0} {
+    set feed $input
+    foreach stage {tap branch} {
+      set feed [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
+    }
+    return [list [list $x $y $input [add_buffer $feed $x $y]]]
+  }
+  set taps {}
+  foreach side {-1 1} {
+    set target [expr {$x + $side * $span / 4.0}]
+    set net [repeat_along $input [list $x $y $target $y]]
+    lappend taps {*}[split_spine $net $target $y [expr {$span / 2.0}] [expr {$levels - 1}]]
+  }
+  return $taps
+}
+
+# ----------------------------------------------------------------------------
+# Sinks of the core clock
+# ----------------------------------------------------------------------------
+
+variable clock_net [$block findNet $::env(CTS_TRUNK_CLOCK)]
+variable sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+    lappend sinks $iterm
+  }
+}
+utl::info FLW 901 "Clock $::env(CTS_TRUNK_CLOCK) has [llength $sinks] direct sinks."
+
+# ----------------------------------------------------------------------------
+# Canyons from the macro rows
+# ----------------------------------------------------------------------------
+
+variable rows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set key [list [$box yMin] [$box yMax]]
+  if {[lsearch -exact $rows $key] < 0} {
+    lappend rows $key
+  }
+}
+set rows [lsort -integer -index 0 $rows]
+
+# A gap between rows counts as a canyon when it is wider than the trunk
+# pitch; the narrow gap between the centre rows does not.
+variable canyons {}
+foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+  set gap [expr {[lindex $upper 0] - [lindex $lower 1]}]
+  if {$gap > $pitch / 2} {
+    lappend canyons [expr {([lindex $lower 1] + [lindex $upper 0]) / 2}]
+  }
+}
+if {[llength $canyons] != 2} {
+  utl::error FLW 902 "Expected two canyons between the macro rows, found [llength $canyons]."
+}
+
+# West junction: the free columns west of the centre rows
+variable centre_west [$core xMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] > [lindex $canyons 0] && [$box yMax] < [lindex $canyons 1]} {
+    set centre_west [expr {min($centre_west, [$box xMin])}]
+  }
+}
+variable trunk_x [expr {([$core xMin] + $centre_west) / 2}]
+variable split_y [expr {([lindex $canyons 0] + [lindex $canyons 1]) / 2}]
+variable spine_x [expr {([$core xMin] + [$core xMax]) / 2}]
+variable spine_span [expr {[$core xMax] - [$core xMin]}]
+
+# ----------------------------------------------------------------------------
+# Trunk and spines
+# ----------------------------------------------------------------------------
+
+variable port [lindex [$clock_net getBTerms] 0]
+variable pin_box [[lindex [$port getBPins] 0] getBBox]
+variable pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+
+foreach iterm $sinks {
+  $iterm disconnect
+}
+
+lappend trunk_nets $clock_net
+variable root  [add_buffer $clock_net $pin_x [$core yMin]]
+variable split [repeat_along $root [list $pin_x [$core yMin] $trunk_x [$core yMin] $trunk_x $split_y]]
+
+variable taps {}
+foreach canyon $canyons {
+  set spine [repeat_along $split [list $trunk_x $split_y $trunk_x $canyon $spine_x $canyon]]
+  lappend taps {*}[split_spine $spine $spine_x $canyon $spine_span $::env(CTS_SPINE_LEVELS)]
+}
+utl::info FLW 903 "Trunk of [llength $trunk_insts] buffers, [llength $taps] taps."
+
+# ----------------------------------------------------------------------------
+# Sinks to the nearest tap
+# ----------------------------------------------------------------------------
+
+# Each tap has a twin buffer for its clock gates alone, fed one level up
+# the spine. The gates then see the clock a stage ahead of the flops at
+# the same tap, which makes up for the gate's own delay and its tree of
+# up to 22 flops.
+foreach iterm $sinks {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set best {}
+  foreach tap $taps {
+    lassign $tap tap_x tap_y register_net gate_net
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest [expr {[[$iterm getInst] findITerm GCLK] ne "NULL" ? $gate_net : $register_net}]
+    }
+  }
+  $iterm connect $nearest
+}
+
+variable tap_nets {}
+foreach tap $taps {
+  foreach net [lrange $tap 2 3] {
+    set loads [llength [$net getITerms]]
+    set driver [[$net getFirstOutput] getInst]
+    if {$loads > 1} {
+      lappend tap_nets $net
+      utl::info FLW 904 [format "Tap %-20s %4d sinks" [$net getName] [expr {$loads - 1}]]
+    } else {
+      set trunk_insts [lsearch -all -inline -not -exact $trunk_insts $driver]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Leaf trees
+# ----------------------------------------------------------------------------
+
+# Nets below a clock gate get a tree only if listed, so the gate outputs
+# on every tap and on the bunch clock are added.
+variable bunch_net [$block findNet $::env(CTS_BUNCH_CLOCK)]
+variable leaf_nets {}
+foreach net [concat $tap_nets [list $bunch_net]] {
+  lappend leaf_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set gated [[$iterm getInst] findITerm GCLK]
+    if {$gated ne "NULL" && [$gated getNet] ne "NULL" && ![$iterm isOutputSignal]} {
+      lappend leaf_nets [[$gated getNet] getName]
+    }
+  }
+}
+
+# The tap and gate nets exist only once the trunk stands, so the tree
+# builder's arguments are set here rather than in config.mk.
+set ::env(CTS_ARGS) [list \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -max_skew             $::env(CTS_LEAF_SKEW) \
+  -clk_nets             $leaf_nets]
+
+}
