@@ -25,6 +25,8 @@ stage did not produce the figure.
    place-1      3d92965+   detailed placement, 3    -0.347    -1.353    -       0.098      -      58,201       1,144,121
    place-2      ef1acfc    detailed placement, 2    +0.193    0.000     -       0.094      -      54,320       1,115,831
    grt-trial    ef1acfc    stock tree, global rte.  +0.34     0.00      -       0          -      -            -
+   place-3      c931fa8    stitched placement, 2    +0.660    0.000     -       0.098      -      53,676       1,113,076
+   cts-1        ccb5040    own tree, global route   +0.691    0.000     +0.100  0          -      -            -
    ===========  =========  =======================  ========  ========  ======  =========  =====  ===========  ==================
 
 The records below give the reasons.
@@ -38,6 +40,9 @@ The records below give the reasons.
    ``framer_throughput.rst``        frame buffers offered again once their header left
    ``placement.rst``                placed timing, floorplan figures and the next fixes
    ``signoff_excerpts.rst``         bench, mutants and early sign-off lines
+   ``clock_tree.rst``               own trunk and spines against the stock tree
    ===============================  ==================================================
 
-``placed.png`` is the placed layout of run place-2.
+``placed.png`` is the placed layout of run place-2. Run cts-1 took the
+placement of place-2 through the plan's clock tree and global route; its hold
+figure is the worse of the two corners.
