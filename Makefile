@@ -101,7 +101,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage
 
 model:
 	$(MAKE) -C model/murphi model
