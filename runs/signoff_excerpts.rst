@@ -38,7 +38,20 @@ Mutant 107 cannot change a port: every core reset is followed by two cycles
 of flush, because the bunch reset request synchronizer leaves reset with the
 request asserted, and the flush clears ``clear_seq`` too.
 
-2 Early sign-off
+2 Coverage
+==========
+
+``signoff run signoff/portofino.toml --only coverage`` on commit ccb5040, in
+154 s::
+
+   PASS  coverage     3 of 3 items passed, 154 s
+   lines 99.849 % (at least 90), 1323 of 1325 covered; not rtl/config_link.sv:180, rtl/config_link.sv:181
+   branches 99.433 % (at least 90), 351 of 353 covered; not rtl/config_link.sv:180 (if), rtl/reset_sync.sv:26 (cond_then)
+
+The two lines are the saturation of a counter at 0xFFFF, which no run
+reaches, and the branch is the reset bypass under ``test_mode``.
+
+3 Early sign-off
 ================
 
 ``signoff run signoff/portofino.toml --early`` on the placed DEF of place-2, in
