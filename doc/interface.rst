@@ -399,6 +399,11 @@ No port accepts a transfer while the logic behind it is in reset.
 in the cycle after its synchronizer releases. A cluster word sampled while the
 block is closed is discarded.
 
+With ``test_mode`` high and ``scan_en`` low, both resets act and release
+without their synchronizers. ``cfg_in_ready`` then goes high at the first edge
+of ``clk`` after ``rst_n`` rises, and the word sampled at edge 1 (Section 3.1)
+is crossing 0.
+
 9 Shared resources
 ==================
 

@@ -137,6 +137,9 @@ module portofino_tb;
   // Clocks
   // ---------------------------------------------------------------------------
 
+  logic bx_hold = 1'b0;
+
+  // A held bunch clock stays low and restarts on its own phase grid
   task automatic start_clocks();
     fork
       forever begin
@@ -149,6 +152,7 @@ module portofino_tb;
       begin
         #(bx_phase);
         forever begin
+          while (bx_hold) #(BX_PERIOD);
           bx_clk = 1'b1;
           #(BX_PERIOD / 2.0);
           bx_clk = 1'b0;
@@ -228,13 +232,14 @@ module portofino_tb;
   int        bx_edges    = 0;
   int        bx_epoch    = 0;
   int        last_number = -1;
+  int        first_edge  = 3;
 
   always @(posedge bx_clk) begin : crossing_monitor
     crossing_t record;
     if (!bx_rst_n) bx_edges = 0;
     else bx_edges++;
     record.time_ns   = $realtime;
-    record.number    = (bx_rst_n && bx_edges >= 3 && bx_epoch > 0) ? (bx_edges - 3) % 2048 : -1;
+    record.number    = (bx_rst_n && bx_edges >= first_edge && bx_epoch > 0) ? (bx_edges - first_edge) % 2048 : -1;
     record.epoch     = bx_epoch;
     record.pix_valid = pix_valid;
     record.str_valid = str_valid;
@@ -771,6 +776,7 @@ module portofino_tb;
   logic        reset_seen       = 1'b0;
   int          core_release_edges = 99;
   int          cfg_ready_edge   = 0;
+  logic        core_bypass      = 1'b0;
 
   // From a random start an internal reset may already be low, and flops then
   // clear only at the first clock edge. Outputs are judged from the third edge.
@@ -794,11 +800,17 @@ module portofino_tb;
       if (cfg_out_valid) fail("cfg_out_valid high while rst_n is low");
     end else if (core_release_edges < 6) begin
       core_release_edges++;
-      if (cfg_in_ready && core_release_edges <= 2)
-        fail($sformatf("cfg_in_ready high at edge %0d after rst_n release", core_release_edges));
       if (cfg_in_ready && cfg_ready_edge == 0) cfg_ready_edge = core_release_edges;
-      if (core_release_edges == 5 && cfg_ready_edge == 0)
-        fail("cfg_in_ready still low at edge 5 after rst_n release");
+      if (core_bypass) begin
+        if (core_release_edges == 2 && cfg_ready_edge != 2)
+          fail($sformatf("cfg_in_ready first high at edge %0d after rst_n release in test mode, expected 2",
+                         cfg_ready_edge));
+      end else begin
+        if (cfg_in_ready && core_release_edges <= 2)
+          fail($sformatf("cfg_in_ready high at edge %0d after rst_n release", core_release_edges));
+        if (core_release_edges == 5 && cfg_ready_edge == 0)
+          fail("cfg_in_ready still low at edge 5 after rst_n release");
+      end
     end
 
     // bunch reset as seen by the core
@@ -1234,6 +1246,7 @@ module portofino_tb;
     core_release_time  = $realtime;
     core_release_edges = 0;
     cfg_ready_edge     = 0;
+    core_bypass        = test_mode;
     if ($realtime + CLEAR_CYCLES * clk_period > no_accept_before)
       no_accept_before = $realtime + CLEAR_CYCLES * clk_period;
   endfunction
@@ -1250,6 +1263,7 @@ module portofino_tb;
   function automatic void bunch_reset_end();
     bx_release_time = $realtime;
     bx_rise_edges   = 0;
+    first_edge      = test_mode ? 1 : 3;
     if ($realtime + CLEAR_CYCLES * clk_period > no_accept_before)
       no_accept_before = $realtime + CLEAR_CYCLES * clk_period;
   endfunction
@@ -1349,6 +1363,49 @@ module portofino_tb;
     if (core) wait (!rst_n);
     else wait (!bx_rst_n);
     expect_register(address, expected, what);
+  endtask
+
+  // Raise test_mode only once the block has closed, because it opens every
+  // clock gate and would overwrite words still held in the FIFOs and framer.
+  // It falls after the synchronizer has released as well, to avoid a glitch.
+  task automatic test_mode_through_reset(logic core);
+    if (core) wait (!rst_n);
+    else wait (!bx_rst_n);
+    #30.0;
+    test_mode = 1'b1;
+    if (core) begin
+      wait (rst_n);
+      repeat (4) @(negedge clk);
+    end else begin
+      wait (bx_rst_n);
+      repeat (4) @(negedge bx_clk);
+    end
+    test_mode = 1'b0;
+  endtask
+
+  // counters with a range are made exact while no crossing with clusters is in flight
+  task automatic rebase_counters();
+    int     value;
+    tally_t seen;
+    for (int i = covered_index + 1; i < crossings.size(); i++)
+      if (crossings[i].pix_valid || crossings[i].str_valid)
+        fail($sformatf("counters rebased with crossing %0d still in flight", crossings[i].number));
+    read_counter(REG_TRUNCATED, value, seen);
+    check_range("TRUNCATED", value, seen.truncated_low, seen.truncated_high);
+    tally.truncated_low  += value - seen.truncated_low;
+    tally.truncated_high += value - seen.truncated_high;
+    read_counter(REG_DISCARDED, value, seen);
+    check_range("DISCARDED", value, seen.discarded_low, seen.discarded_high);
+    tally.discarded_low  += value - seen.discarded_low;
+    tally.discarded_high += value - seen.discarded_high;
+    read_counter(REG_COLLISIONS, value, seen);
+    check_range("COLLISIONS", value, seen.collisions_low, seen.collisions_high);
+    tally.collisions_low  += value - seen.collisions_low;
+    tally.collisions_high += value - seen.collisions_high;
+    read_counter(REG_LOOKUPS, value, seen);
+    check_range("LOOKUPS", value, seen.lookups_low, seen.lookups_high);
+    tally.lookups_low  += value - seen.lookups_low;
+    tally.lookups_high += value - seen.lookups_high;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1653,7 +1710,7 @@ module portofino_tb;
     configure(random_config(1'b0));
     settle(1);
     fork
-      feed(420, MODERATE);
+      feed(560, MODERATE);
       begin
         // cut a frame in flight, read and send clusters in the first cycle after
         repeat (60) @(negedge bx_clk);
@@ -1670,15 +1727,28 @@ module portofino_tb;
         check_counters();
         wait_open();
 
-        // second pulse while frames of idle crossings pass
+        // second pulse released in test mode
         repeat (80) @(negedge bx_clk);
         configure(random_config(1'b0));
         repeat (20) @(negedge bx_clk);
         fork
           apply_resets(0.0, RESET_LENGTH, 0.0, 0.0);
           read_through_reset(1'b1, REG_CHIP0, 8'hF0, "CHIP0 after rst_n");
+          test_mode_through_reset(1'b1);
         join
+        if (cfg_ready_edge != 2)
+          fail($sformatf("first configuration byte after rst_n in test mode taken at edge %0d", cfg_ready_edge));
         check_params("after second rst_n");
+        wait_open();
+
+        // third pulse with bx_clk stopped, so the bunch side cannot report its flush
+        repeat (60) @(negedge bx_clk);
+        bx_hold = 1'b1;
+        #(2.0 * BX_PERIOD);
+        reset_now(1'b1);
+        #3000.0;
+        expect_register(REG_STATUS, 8'h00, "STATUS with bx_clk stopped");
+        bx_hold = 1'b0;
         wait_open();
       end
     join
@@ -1718,6 +1788,19 @@ module portofino_tb;
         wait_open();
       end
     join
+    settle(4);
+    check_counters();
+
+    // third pulse released in test mode, between idle frames with exact counters
+    rebase_counters();
+    repeat (random_range(0, 7)) @(negedge clk);
+    fork
+      apply_resets(0.0, 0.0, 0.0, RESET_LENGTH);
+      test_mode_through_reset(1'b0);
+    join
+    check_params("after bx_rst_n in test mode");
+    wait_open();
+    feed(64, MODERATE);
     settle(4);
     check_counters();
   endtask
@@ -1815,6 +1898,63 @@ module portofino_tb;
     check_counters();
   endtask
 
+  // column of a random group in the given bank, or outside it when avoid is set
+  function automatic int bank_column(int bank, logic avoid);
+    int group;
+    group = 10 * random_range(0, 23) + bank;
+    if (avoid) group = 10 * random_range(0, 23) + (bank + random_range(1, 9)) % 10;
+    return 4 * group + random_range(0, 3);
+  endfunction
+
+  // Three crossings fill one bank, the third with eight groups so that the
+  // words of the first two are cleared side by side. Strips over the same
+  // places 8 and 16 crossings later, with no pixel there, find any word that
+  // was left uncleared or cleared at the wrong address.
+  task automatic crowded_bank(int bank, int older_slot, int newer_slot);
+    int              columns[3][8];
+    int              count[3];
+    logic [7:0][2:0] order;
+
+    drain();
+    for (int c = 0; c < 3; c++) begin
+      new_crossing();
+      count[c] = 0;
+      if (c < 2) begin
+        columns[c][0] = bank_column(bank, 1'b0);
+        put_pixel(c == 0 ? older_slot : newer_slot, columns[c][0], random_range(0, 1), random_range(0, 15));
+        count[c] = 1;
+        for (int k = 0; k < 8; k++) begin
+          if (k == older_slot || k == newer_slot || random_range(0, 1) == 0) continue;
+          columns[c][count[c]] = bank_column(bank, 1'b1);
+          put_pixel(k, columns[c][count[c]], random_range(0, 1), random_range(0, 15));
+          count[c]++;
+        end
+      end else begin
+        order = random_order();
+        for (int k = 0; k < 8; k++) begin
+          columns[c][k] = 4 * (10 * (3 * k + random_range(0, 2)) + bank) + random_range(0, 3);
+          put_pixel(order[k], columns[c][k], random_range(0, 1), random_range(0, 15));
+        end
+        count[c] = 8;
+      end
+      for (int s = 0; s < count[c]; s += 2)
+        put_strip(s, 2 * columns[c][s] + random_range(0, 1), random_range(0, 3), 0);
+      push_crossing();
+    end
+    push_empty(5);
+
+    // strips alone over the old places, one generation and then two later
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int c = 0; c < 3; c++) begin
+        new_crossing();
+        build.pix_valid = 1'b0;
+        for (int s = 0; s < count[c]; s++) put_strip(s, 2 * columns[c][s] + s % 2, s % 4, 0);
+        push_crossing();
+      end
+      push_empty(5);
+    end
+  endtask
+
   task automatic run_collision();
     start_up();
     settle(1);
@@ -1836,6 +1976,14 @@ module portofino_tb;
     push_empty(8);
     settle(2);
     feed(240, COLLIDE);
+    settle(2);
+
+    // stale words of crowded banks
+    begin
+      int older[10] = '{0, 3, 1, 6, 2, 5, 4, 6, 1, 0};
+      int newer[10] = '{7, 4, 7, 2, 6, 1, 5, 5, 3, 7};
+      for (int k = 0; k < 10; k++) crowded_bank((3 * k + 2) % 10, older[k], newer[k]);
+    end
     settle(4);
     check_counters();
   endtask
