@@ -12,7 +12,7 @@ CONFIG      := signoff/portofino.toml
 export PDK_ROOT FLOW_HOME
 
 .PHONY: all test ci bench mutants model place placed-checks early check-floorplan \
-        check-floorplan-bad picture equiv-placed clean FORCE
+        check-floorplan-bad picture equiv-placed final clock-check signoff clean FORCE
 
 all: place
 
@@ -57,6 +57,33 @@ $(PLACED_DEF): build/stamp/place.sha $(SYN_DIR)/portofino.v
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_placed_timing \
 	  >> build/flow/flow.log 2>&1
 	cp build/flow/logs/ihp-sg13g2/portofino/base/3_placed_timing.log build/flow/placed_timing.log
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ---------------------------------------------------------------------------
+
+FINAL_DEF  := $(FLOW_RESULTS)/6_final.def
+FLOW_KEEP  := $(foreach f,1_2_yosys.v 1_2_yosys.sdc 3_place.odb 3_place.sdc,-o $(CURDIR)/$(FLOW_RESULTS)/$(f))
+
+final: $(FINAL_DEF)
+
+$(FINAL_DEF): $(PLACED_DEF)
+	$(FLOW) $(FLOW_KEEP) finish >> build/flow/flow.log 2>&1 || { tail -30 build/flow/flow.log; false; }
+
+# Insertion delay and skew of the core clock at each corner
+clock-check: $(FINAL_DEF)
+	for corner in slow fast; do \
+	  $(FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_$$corner \
+	    CLOCK_LAYOUT=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb CLOCK_CORNER=$$corner || exit 1; \
+	done
+
+# The whole sign-off and the project's own checks of the final layout
+signoff: $(FINAL_DEF)
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) scan-check || status=1; \
+	$(MAKE) clock-check || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Checks of the placed design
