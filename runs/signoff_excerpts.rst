@@ -27,14 +27,19 @@ The survivors are listed below with what answers them.
    ===  ======================================================  ==============================================
    No   Mutant                                                  Answer
    ===  ======================================================  ==============================================
-   10   ``u_control.seen_closed`` stuck at 1                    test with ``bx_clk`` stopped over a core reset
-   28   ``!stale_hit[b][f]`` stuck at 0 in the clear priority   test with eight pixel groups in one bank
-   29   ``!stale_hit[b][f]`` stuck at 1 in the clear priority   test with eight pixel groups in one bank
-   106  reset bypass select stuck at 0                          test of a reset with ``test_mode`` high
-   107  ``u_writer.clear_seq`` never reset                      see below
+   10   ``u_control.seen_closed`` stuck at 1                    caught: ``reset_core`` stops ``bx_clk``
+   28   ``!stale_hit[b][f]`` stuck at 0 in the clear priority   survives, see below
+   29   ``!stale_hit[b][f]`` stuck at 1 in the clear priority   caught: ``collision`` crowds one bank
+   106  reset bypass select stuck at 0                          caught: ``reset_bunch`` in ``test_mode``
+   107  ``u_writer.clear_seq`` never reset                      equivalent at the ports, see below
    ===  ======================================================  ==============================================
 
-Mutant 107 cannot change a port: every core reset is followed by two cycles
+The catches were shown on a copy of the RTL with each mutation applied by
+hand at the instance that the sign-off draw names, with seeds 1 to 6. Mutant
+28 only delays the clear of one listed word by a cycle, until its list moves
+to the first place; the ring guard keeps every result the same, so no port
+changes except in timing, and it is listed here as a survivor that no test
+catches. Mutant 107 cannot change a port: every core reset is followed by two cycles
 of flush, because the bunch reset request synchronizer leaves reset with the
 request asserted, and the flush clears ``clear_seq`` too.
 
