@@ -20,31 +20,31 @@ that covers it. Runs of the testbench are named by their ``+test`` plusarg.
    No  Failing case                          Severity  Fix                                         Covered by
    ==  ====================================  ========  ==========================================  ==============================
    1   A pixel in column 504 with the half   serious   The column entry stores the half-column     ``edges``, ``cases``
-       flag set sits at half-strip 1009.             flag: {valid, generation, half, row, 0}.
+       flag set sits at half-strip 1009.               flag: {valid, generation, half, row, 0}.
        Without the flag it reads as 1008,
        giving bend +7 and a false stub.
    2   Offset +8, strip at 1004: the pixel   serious   The first column is floor((H+d-7)/2) with   ``edges``, ``cases``
-       in column 509 lies in a group that            the offset of the strip's own chip, and
-       is never read.                                mask, addresses and select follow from it.
+       in column 509 lies in a group that              the offset of the strip's own chip, and
+       is never read.                                  mask, addresses and select follow from it.
    3   A frame's tail and the next frame's   serious   Each frame copies the written parameter     ``config``
-       head issue together, so one switch            set when its first crossing is taken up,
-       instant gives a frame two offsets.            and carries the copy's tag in its header.
+       head issue together, so one switch              set when its first crossing is taken up,
+       instant gives a frame two offsets.              and carries the copy's tag in its header.
    4   A bunch reset while frame 4 is open   serious   Either reset flushes both FIFOs and the     ``reset_bunch``,
-       leaves frame 4 blocking the framer            core data path, clears the banks, and the   ``reset_both``,
-       or mixes old and new crossing 38.             block reopens through a handshake.          ``reset_sweep``
+       leaves frame 4 blocking the framer              core data path, clears the banks, and the   ``reset_both``,
+       or mixes old and new crossing 38.               block reopens through a handshake.          ``reset_sweep``
    5   Under back-pressure the strip FIFO    serious   One crossing counter for both buses. A      ``backpressure``
-       fills first and the buses drift by            crossing enters both FIFOs or neither.
+       fills first and the buses drift by              crossing enters both FIFOs or neither.
        three crossings.
    6   40 um halos leave a register band of  serious   Halos of 10 um on pin and back edges and    first placement run,
-       141% occupancy.                               40 um at macro ends.                        floorplan check in CI
+       141% occupancy.                                 40 um at macro ends.                        floorplan check in CI
    7   Four macro rows and two 370 um        minor     The canyon height is derived from the       floorplan script
-       canyons leave 15 um in the centre.            core height.
+       canyons leave 15 um in the centre.              core height.
    8   SRAM input hold is 1.16 ns slow, not  minor     Hold budget of 1.16 ns slow, delay cells    hold after the clock tree
-       1.03 ns, on 520 pins.                         in the canyons.                             (not yet run)
+       1.03 ns, on 520 pins.                           in the canyons.                             (not yet run)
    9   The westmost north-row register lies  minor     2.5 mm and about 4.0 ns planned for the     placed timing of the
-       2.0 to 2.5 mm from the lanes.                 crossbar, repeaters in the growth budget.   crossbar paths
+       2.0 to 2.5 mm from the lanes.                   crossbar, repeaters in the growth budget.   crossbar paths
    10  Six random pixels share a column in   minor     Lower slot kept, collision counted apart    ``collision``, ``workload``
-       1.55% of crossings.                           from losses, workload avoids the case.
+       1.55% of crossings.                             from losses, workload avoids the case.
    ==  ====================================  ========  ==========================================  ==============================
 
 2 Second review
@@ -59,24 +59,24 @@ listed below with the decision that the interface and the plan now carry.
    No  Failing case                          Severity  Fix                                         Covered by
    ==  ====================================  ========  ==========================================  ==============================
    1   With two parameter sets chosen by     serious   One written set. Each frame copies it at    ``config``
-       frame parity, a write reaches only            its first crossing into a copy of its own,
-       every second frame, and a write for           so no live frame ever sees a write.
+       frame parity, a write reaches only              its first crossing into a copy of its own,
+       every second frame, and a write for             so no live frame ever sees a write.
        frame 3 changes the set that the
        tail of frame 1 still uses.
    2   Clearing a stale word on port A       serious   Stale words are cleared only after every    bank assertion in every run,
-       while a lookup of the current                 lookup of the slot's current crossing has   ``workload``, slot protocol
-       crossing reads it on port B can               sampled its words (plan, Section 4.3).      model
+       while a lookup of the current                   lookup of the slot's current crossing has   ``workload``, slot protocol
+       crossing reads it on port B can                 sampled its words (plan, Section 4.3).      model
        return {valid 1, generation 0}.
    3   ``bx_rst_n`` asserted alone clears    serious   ``bx_rst_n`` reaches the core through a     ``reset_bunch``,
-       the framer's outputs between edges            two-stage synchronizer and acts there as    ``reset_sweep``
-       of ``clk``, so a false stub or a              a synchronous flush.
+       the framer's outputs between edges              two-stage synchronizer and acts there as    ``reset_sweep``
+       of ``clk``, so a false stub or a                a synchronous flush.
        torn counter can be captured.
    4   After ``rst_n`` alone, crossing 0     serious   The crossing counter is reset only by       ``reset_core``,
-       may be the first after release or             ``bx_rst_n``, released at a stated edge,    ``reset_bunch``
-       the first accepted, one crossing              and advances every cycle. The framer
-       apart.                                        starts at the first accepted crossing.
+       may be the first after release or               ``bx_rst_n``, released at a stated edge,    ``reset_bunch``
+       the first accepted, one crossing                and advances every cycle. The framer
+       apart.                                          starts at the first accepted crossing.
    5   No reset sets the configuration and   serious   ``rst_n`` sets parameters, tag and          ``reset_core``
-       counters, so a power-up followed by           counters to stated values; only a reset
-       two single-domain resets leaves them          by ``bx_rst_n`` alone keeps them.
+       counters, so a power-up followed by             counters to stated values; only a reset
+       two single-domain resets leaves them            by ``bx_rst_n`` alone keeps them.
        arbitrary.
    ==  ====================================  ========  ==========================================  ==============================

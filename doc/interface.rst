@@ -152,13 +152,13 @@ pixel clusters of the same crossing whose positions *P* lie in the range
 
     bend = *P* - (*H* + *d*)
 
-A pixel cluster is a candidate when |bend| is at most the chip's window *w*
+A pixel cluster is a candidate when ``|bend|`` is at most the chip's window *w*
 and its row lies within the row range of the strip cluster's segment
 (first row <= row <= last row). The offset, window and row range are those of
 the parameter set of the crossing's frame (Section 6.3).
 
 Each lookup gives at most one stub, from the candidate with the smallest
-|bend|. Where two candidates have the same |bend|, the one with the negative
+``|bend|``. Where two candidates have the same ``|bend|``, the one with the negative
 bend is kept. A lookup with no candidate gives no stub. Pixel clusters on
 either side of a chip boundary are compared in the same way, and a range that
 extends beyond column 0 or 959 finds nothing there.

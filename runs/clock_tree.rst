@@ -26,18 +26,18 @@ figures below on the global-route database, with estimated wires.
 
 .. table:: Clock figures of cts-1
 
-   ==============================  ========  ========
-   Figure                          slow      fast
-   ==============================  ========  ========
-   insertion, every sink (ns)      2.382     1.100
-   skew, flops and SRAM pins (ns)  0.423     0.191
-   flop arrivals (ns)              1.96-2.38 0.91-1.10
-   SRAM clock pins (ns)            1.97-2.03 0.91-0.95
-   clock-gate pins (ns)            1.73-1.84 0.80-0.87
-   setup WNS (ns)                  +0.691    +2.557
-   hold WNS, SRAM inputs too (ns)  +0.205    +0.100
-   global-route overflow           0         0
-   ==============================  ========  ========
+   ==============================  ==========  ==========
+   Figure                          slow        fast
+   ==============================  ==========  ==========
+   insertion, every sink (ns)      2.382       1.100
+   skew, flops and SRAM pins (ns)  0.423       0.191
+   flop arrivals (ns)              1.96-2.38   0.91-1.10
+   SRAM clock pins (ns)            1.97-2.03   0.91-0.95
+   clock-gate pins (ns)            1.73-1.84   0.80-0.87
+   setup WNS (ns)                  +0.691      +2.557
+   hold WNS, SRAM inputs too (ns)  +0.205      +0.100
+   global-route overflow           0           0
+   ==============================  ==========  ==========
 
 The report also failed as it must: with its skew limit lowered to 0.2 ns it
 exited with 1, and at an unknown corner with 2.

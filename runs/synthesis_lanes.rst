@@ -18,7 +18,7 @@ below, from commit f246806 (the RTL of both runs differs only in the
 .. table:: Cell counts
 
    =====  ======  =======  =========  ==========================  ==============
-   LANES  Cells   Buffers  Registers  Cells without buffers, ties  Std area (um2)
+   LANES  Cells   Buffers  Registers  Cells less buffers, ties    Std area (um2)
    =====  ======  =======  =========  ==========================  ==============
    3      58,589  5,432    10,625     53,155                      960,482
    2      54,320  4,632    10,219     49,686                      897,364
