@@ -26,6 +26,9 @@ passed but ``record``, because ``runs/signoff.csv`` had no row yet::
    ERROR record       0 of 1 items passed
    SIGNOFF FAIL portofino (not signed off): 29 passed; failed: record
 
+A second whole run with ``--record`` on the same layout ended with
+``SIGNOFF PASS portofino: 29 passed`` and wrote ``runs/signoff.csv``.
+
 An earlier run on the layout without the fanout split failed ``electrical``
 on two trunk nets (13 and 12 loads against 8), which led to that split.
 
