@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+# ============================================================================
+# reset_check.py  Run the four-state reset check on a netlist
+# ============================================================================
+
+import argparse
+import os
+import shlex
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+TESTBENCH = os.path.join(HERE, "reset_x_tb.sv")
+TOP = "reset_x_tb"
+PASSED = "reset check: end of run, passed"
+
+# Kit models, below libs.ref
+MODELS = (
+    "sg13g2_stdcell/verilog/sg13g2_udp.v",
+    "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+)
+
+
+def fail(message):
+    print(f"reset_check: FAILED, {message}", flush=True)
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Reset a netlist from an unknown state and check its outputs.")
+    parser.add_argument("--netlist", required=True, help="gate-level netlist of portofino")
+    parser.add_argument("--kit", required=True, help="libs.ref folder of the IHP SG13G2 kit")
+    parser.add_argument("--work", required=True, help="folder for the file list and the log")
+    parser.add_argument("--simulator", required=True,
+                        help="command with {files} for the file list and {top} for the testbench")
+    parser.add_argument("--timeout", type=int, default=300, help="seconds before the run counts as failed")
+    arguments = parser.parse_args()
+
+    if not arguments.simulator.strip():
+        fail("no simulator command")
+    sources = [os.path.join(arguments.kit, model) for model in MODELS]
+    sources += [arguments.netlist, TESTBENCH]
+    for path in sources:
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            fail(f"{path} is missing or empty")
+
+    os.makedirs(arguments.work, exist_ok=True)
+    log = os.path.join(arguments.work, "sim.log")
+    if os.path.exists(log):
+        os.remove(log)
+
+    # FUNCTIONAL selects the memory model without timing checks
+    files = os.path.abspath(os.path.join(arguments.work, "files.f"))
+    with open(files, "w") as output:
+        output.write("+define+FUNCTIONAL\n")
+        for path in sources:
+            output.write(os.path.abspath(path) + "\n")
+
+    command = shlex.split(arguments.simulator.format(files=files, top=TOP))
+    print(f"reset_check: {arguments.netlist}", flush=True)
+    try:
+        result = subprocess.run(command, cwd=arguments.work, stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True, timeout=arguments.timeout)
+        text = result.stdout
+        status = result.returncode
+    except subprocess.TimeoutExpired as expired:
+        text = expired.stdout.decode() if isinstance(expired.stdout, bytes) else (expired.stdout or "")
+        status = None
+    except OSError as error:
+        fail(f"the simulator did not start ({error})")
+
+    with open(log, "w") as output:
+        output.write(text)
+    print(text, end="", flush=True)
+
+    if status is None:
+        fail(f"no end of run within {arguments.timeout} s")
+    if status != 0:
+        fail(f"the simulation exited with {status}")
+    if PASSED not in text.splitlines():
+        fail("the simulation ended without its closing line")
+    print("reset_check: passed", flush=True)
+
+
+if __name__ == "__main__":
+    main()
