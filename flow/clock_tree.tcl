@@ -86,7 +86,7 @@ proc repeat_along {input points} {
 proc split_spine {input x y span levels} {
   if {$levels == 0} {
     set feed $input
-    foreach stage {tap branch} {
+    for {set stage 0} {$stage < $::env(CTS_GATE_ADVANCE)} {incr stage} {
       set feed [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
     }
     return [list [list $x $y $input [add_buffer $feed $x $y]]]
@@ -182,25 +182,55 @@ utl::info FLW 903 "Trunk of [llength $trunk_insts] buffers, [llength $taps] taps
 # Sinks to the nearest tap
 # ----------------------------------------------------------------------------
 
-# Each tap has a twin buffer for its clock gates alone, fed one level up
-# the spine. The gates then see the clock a stage ahead of the flops at
-# the same tap, which makes up for the gate's own delay and its tree of
-# up to 22 flops.
-foreach iterm $sinks {
+# Each tap has a twin buffer for its clock gates alone, fed CTS_GATE_ADVANCE
+# trunk stages ahead of the tap. The gates then see the clock early enough
+# to make up for the gate's own delay and its tree of up to 22 flops.
+proc nearest_net {iterm taps} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     lassign [[$iterm getInst] getLocation] x y
   }
+  set gated [expr {[[$iterm getInst] findITerm GCLK] ne "NULL"}]
   set best {}
   foreach tap $taps {
     lassign $tap tap_x tap_y register_net gate_net
     set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
     if {$best eq "" || $distance < $best} {
       set best $distance
-      set nearest [expr {[[$iterm getInst] findITerm GCLK] ne "NULL" ? $gate_net : $register_net}]
+      set nearest [expr {$gated ? $gate_net : $register_net}]
     }
   }
-  $iterm connect $nearest
+  return $nearest
+}
+
+foreach iterm $sinks {
+  $iterm connect [nearest_net $iterm $taps]
+}
+
+# A tap with only a few sinks gets no leaf buffers, so its sinks would see
+# the clock a leaf tree ahead of the rest. They move to the nearest tap that
+# has enough sinks to get a tree.
+variable min_sinks [expr {2 * $::env(CTS_CLUSTER_SIZE)}]
+foreach kind {2 3} {
+  set sparse {}
+  set served {}
+  foreach tap $taps {
+    set loads [expr {[llength [[lindex $tap $kind] getITerms]] - 1}]
+    if {$loads > 0 && $loads < $min_sinks} {
+      lappend sparse [lindex $tap $kind]
+    } elseif {$loads >= $min_sinks} {
+      lappend served $tap
+    }
+  }
+  if {[llength $served] == 0} continue
+  foreach net $sparse {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      $iterm disconnect
+      $iterm connect [nearest_net $iterm $served]
+      utl::info FLW 905 "Sink [$iterm getName] moved off the sparse tap [$net getName]"
+    }
+  }
 }
 
 variable tap_nets {}
