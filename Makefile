@@ -70,12 +70,37 @@ final: $(FINAL_DEF)
 $(FINAL_DEF): $(PLACED_DEF)
 	$(FLOW) $(FLOW_KEEP) finish >> build/flow/flow.log 2>&1 || { tail -30 build/flow/flow.log; false; }
 
-# Insertion delay and skew of the core clock at each corner
+# Insertion delay and skew of the core clock at each corner and mode, on the
+# parasitics that the sign-off extracted. CLOCK_SPEF_DIR= times the layout on
+# its global routes instead, for a quick look between runs.
+CLOCK_SPEF_DIR ?= build/signoff/portofino/parasitics
+
 clock-check: $(FINAL_DEF)
-	for corner in slow fast; do \
-	  $(FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_$$corner \
-	    CLOCK_LAYOUT=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb CLOCK_CORNER=$$corner || exit 1; \
-	done
+	status=0; \
+	for corner in slow typ fast; do \
+	  spef=; \
+	  if [ -n "$(CLOCK_SPEF_DIR)" ]; then \
+	    spef=$$(ls $(CURDIR)/$(CLOCK_SPEF_DIR)/$${corner}_*.spef) || exit 2; \
+	  fi; \
+	  for mode in func shift; do \
+	    $(FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_$${corner}_$$mode \
+	      CLOCK_LAYOUT=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+	      CLOCK_SPEF=$$spef || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# Utilization at the start of placement and on the final layout
+utilization-check: $(FINAL_DEF)
+	$(FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/utilization.tcl RUN_LOG_NAME_STEM=utilization_start \
+	  UTILIZATION_LAYOUT=$(CURDIR)/$(FLOW_RESULTS)/2_floorplan.odb UTILIZATION_STAGE=start
+	$(FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/utilization.tcl RUN_LOG_NAME_STEM=utilization_final \
+	  UTILIZATION_LAYOUT=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb UTILIZATION_STAGE=final
+
+# The check must refuse a final layout over a limit that it exceeds.
+utilization-check-bad: $(FINAL_DEF)
+	! $(FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/utilization.tcl RUN_LOG_NAME_STEM=utilization_bad \
+	  UTILIZATION_LAYOUT=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb UTILIZATION_STAGE=final UTILIZATION_MAX=40
 
 # The whole sign-off and the project's own checks of the final layout
 signoff: $(FINAL_DEF)

@@ -17,6 +17,10 @@ if {[info exists ::env(CLOCK_SKEW_LIMIT)]} {
 
 set layout $::env(CLOCK_LAYOUT)
 set corner $::env(CLOCK_CORNER)
+set mode   func
+if {[info exists ::env(CLOCK_MODE)]} {
+  set mode $::env(CLOCK_MODE)
+}
 set clock_name clk
 
 if {![file readable $layout]} {
@@ -25,11 +29,17 @@ if {![file readable $layout]} {
 }
 switch -- $corner {
   slow    { set libraries $::env(SLOW_LIB_FILES) }
+  typ     { set libraries $::env(TYP_LIB_FILES) }
   fast    { set libraries $::env(FAST_LIB_FILES) }
   default {
-    puts "Clock report: corner $corner is neither slow nor fast"
+    puts "Clock report: corner $corner is not slow, typ or fast"
     exit 2
   }
+}
+set sdc_file [file join [file dirname $::env(CTS_SDC_FILE)] portofino_$mode.sdc]
+if {![file readable $sdc_file]} {
+  puts "Clock report: mode $mode has no constraints file $sdc_file"
+  exit 2
 }
 
 # ----------------------------------------------------------------------------
@@ -52,12 +62,20 @@ if {[file extension $layout] eq ".def"} {
 }
 
 set ::clock_tree_built 1
-read_sdc $::env(CTS_SDC_FILE)
+read_sdc $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# A database past global routing is timed on its routes, anything earlier
-# on the placement.
-if {[catch {estimate_parasitics -global_routing}]} {
+# Extracted parasitics are read where they are given. Without them a
+# database past global routing is timed on its routes, anything earlier on
+# the placement.
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  if {![file readable $::env(CLOCK_SPEF)]} {
+    puts "Clock report: cannot read $::env(CLOCK_SPEF)"
+    exit 2
+  }
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics "extracted [file tail $::env(CLOCK_SPEF)]"
+} elseif {[catch {estimate_parasitics -global_routing}]} {
   estimate_parasitics -placement
   set parasitics placement
 } else {
@@ -90,6 +108,8 @@ set sinks   {}
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
+  if {[dict exists $seen $net]} continue
+  dict set seen $net 1
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst   [$iterm getInst]
@@ -148,7 +168,7 @@ set skew       [expr {$sink_max - $sink_min}]
 # Report
 # ----------------------------------------------------------------------------
 
-puts [format "Clock %s at the %s corner, %s, on %s" $clock_name $corner $parasitics [file tail $layout]]
+puts [format "Clock %s at the %s corner in mode %s, %s, on %s" $clock_name $corner $mode $parasitics [file tail $layout]]
 puts [format "%-6s %6s %9s %9s  %s" sink count "first ns" "last ns" "latest pin"]
 foreach kind {flop gate sram} {
   if {![info exists count($kind)]} continue

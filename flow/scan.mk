@@ -9,7 +9,8 @@ SCAN_PROJECT := $(abspath $(SCAN_DIR)/..)
 
 SCAN_WORK    ?= build/flow
 SCAN_RESULTS  = $(SCAN_WORK)/results/ihp-sg13g2/portofino/base
-SCAN_NETLIST  = $(SCAN_WORK)/stitched.v
+SCAN_LAYOUT  ?= 3_place.odb
+SCAN_NETLIST ?= $(SCAN_WORK)/stitched.v
 SCAN_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SCAN_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(SCAN_PROJECT)/flow/config.mk WORK_HOME=$(abspath $(SCAN_WORK))
@@ -23,7 +24,7 @@ SCAN_SHIFT = python3 $(SCAN_DIR)/scan_shift --chains $(SCAN_RESULTS)/scan_chains
 # Netlist
 # ----------------------------------------------------------------------------
 
-$(SCAN_NETLIST): $(SCAN_RESULTS)/3_place.odb
+$(SCAN_NETLIST): $(SCAN_RESULTS)/$(SCAN_LAYOUT)
 	$(SCAN_FLOW) run RUN_SCRIPT=$(SCAN_PROJECT)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=write_stitched \
 	  NETLIST_ODB=$(abspath $<) NETLIST_OUT=$(abspath $@)
 
