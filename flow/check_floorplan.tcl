@@ -443,6 +443,9 @@ proc clock_port {net} {
       }
     }
     set source [driver_of $net]
+    if {[lindex $source 0] eq "port"} {
+      return [lindex $source 1]
+    }
     if {[lindex $source 0] ne "inst"} {
       return ""
     }
@@ -533,6 +536,9 @@ if {$stitched > 0} {
       dict set visited [$inst getName] $chain
       incr length
       set source [driver_of [[$inst findITerm SCD] getNet]]
+    }
+    if {[dict exists $clocks ""]} {
+      violation "chain $chain has [dict get $clocks {}] on a clock that leads to no port"
     }
     if {[dict size $clocks] > 1} {
       set examples {}
