@@ -7,6 +7,9 @@ source /opt/signoff/sdc.tcl
 if {![info exists sdc_mode]} {
   set sdc_mode flow
 }
+if {![info exists sdc_input_drive]} {
+  set sdc_input_drive 1
+}
 
 # ---------------------------------------------------------------------------
 # Core clock
@@ -64,7 +67,11 @@ if {$sdc_mode eq "shift"} {
 # Port drive and load
 # ---------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views leave the input drive out, because their model would add
+# it to every arc, the clock's included.
+if {$sdc_input_drive} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # ---------------------------------------------------------------------------
@@ -196,4 +203,4 @@ set_input_delay -clock bx_clk 0.0 [get_ports bx_rst_n]
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n bx_rst_n}]
 set_false_path -hold -from [get_ports {rst_n bx_rst_n}]
 
-unset sdc_mode
+unset sdc_mode sdc_input_drive

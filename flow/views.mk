@@ -1,0 +1,111 @@
+# ============================================================================
+# views.mk  Hand-off views of the routed block
+# ============================================================================
+
+VIEWS_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+VIEWS_PROJECT := $(abspath $(VIEWS_SCRIPTS)/..)
+
+VIEWS_WORK    ?= build/flow
+VIEWS_RESULTS ?= $(VIEWS_WORK)/results/ihp-sg13g2/portofino/base
+VIEWS_DIR     ?= build/views
+VIEWS_BAD     ?= $(VIEWS_DIR)_bad
+VIEWS_CORNERS  = slow typ fast
+
+VIEWS_ODB      = $(VIEWS_RESULTS)/6_final.odb
+VIEWS_GDS      = $(VIEWS_RESULTS)/6_final.gds
+VIEWS_SPEF     = $(VIEWS_DIR)/portofino.spef
+VIEWS_SDC_DIR  = $(VIEWS_PROJECT)/constraints
+VIEWS_FILES    = $(addprefix $(VIEWS_DIR)/portofino,.gds .lef .v .spef .sdc _shift.sdc) \
+                 $(VIEWS_CORNERS:%=$(VIEWS_DIR)/portofino_%.lib)
+
+VIEWS_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(VIEWS_SCRIPTS)/config.mk WORK_HOME=$(abspath $(VIEWS_WORK)) \
+                 NUM_CORES=$(NUM_CORES)
+VIEWS_CHECK    = python3 $(VIEWS_SCRIPTS)/views_check.py --design portofino
+
+.PHONY: views views-check views-check-bad
+
+views: $(VIEWS_FILES)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+$(VIEWS_DIR)/portofino.gds: $(VIEWS_GDS)
+	mkdir -p $(@D)
+	cp $< $@.part
+	mv $@.part $@
+
+$(VIEWS_DIR)/portofino.lef: $(VIEWS_ODB) $(VIEWS_SCRIPTS)/views_abstract.tcl
+	mkdir -p $(@D)
+	$(VIEWS_FLOW) run RUN_SCRIPT=$(VIEWS_SCRIPTS)/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract \
+	  VIEWS_ODB=$(abspath $<) VIEWS_LEF=$(abspath $@).part
+	mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# Netlist and parasitics
+# ----------------------------------------------------------------------------
+
+# Fill, decap and antenna cells are left out. So are the supply
+# connections, because the kit's cell and SRAM models have no supply pins.
+$(VIEWS_DIR)/portofino.v: $(VIEWS_ODB) $(VIEWS_SCRIPTS)/write_netlist.tcl
+	mkdir -p $(@D)
+	$(VIEWS_FLOW) run RUN_SCRIPT=$(VIEWS_SCRIPTS)/write_netlist.tcl RUN_LOG_NAME_STEM=views_netlist \
+	  NETLIST_ODB=$(abspath $<) NETLIST_OUT=$(abspath $@).part
+	mv $@.part $@
+
+$(VIEWS_SPEF): $(VIEWS_ODB) $(VIEWS_SCRIPTS)/views_parasitics.tcl
+	mkdir -p $(@D)
+	$(VIEWS_FLOW) run RUN_SCRIPT=$(VIEWS_SCRIPTS)/views_parasitics.tcl RUN_LOG_NAME_STEM=views_parasitics \
+	  VIEWS_ODB=$(abspath $<) VIEWS_SPEF=$(abspath $@).part
+	mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# Timing models
+# ----------------------------------------------------------------------------
+
+# One session a corner
+$(VIEWS_DIR)/portofino_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SCRIPTS)/views_timing.tcl \
+                              $(VIEWS_SDC_DIR)/portofino_views.sdc $(VIEWS_SDC_DIR)/portofino.sdc
+	$(VIEWS_FLOW) run RUN_SCRIPT=$(VIEWS_SCRIPTS)/views_timing.tcl RUN_LOG_NAME_STEM=views_timing_$* \
+	  VIEWS_CORNER=$* VIEWS_ODB=$(abspath $<) VIEWS_SPEF=$(abspath $(VIEWS_SPEF)) \
+	  VIEWS_SDC=$(VIEWS_SDC_DIR)/portofino_views.sdc VIEWS_LIB=$(abspath $@).part
+	mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+$(VIEWS_DIR)/portofino.sdc:       VIEWS_MODE = func
+$(VIEWS_DIR)/portofino_shift.sdc: VIEWS_MODE = shift
+
+$(VIEWS_DIR)/portofino.sdc $(VIEWS_DIR)/portofino_shift.sdc: \
+                              $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SCRIPTS)/views_sdc.tcl \
+                              $(VIEWS_SDC_DIR)/portofino_func.sdc $(VIEWS_SDC_DIR)/portofino_shift.sdc \
+                              $(VIEWS_SDC_DIR)/portofino.sdc
+	$(VIEWS_FLOW) run RUN_SCRIPT=$(VIEWS_SCRIPTS)/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$(VIEWS_MODE) \
+	  VIEWS_ODB=$(abspath $<) VIEWS_SPEF=$(abspath $(VIEWS_SPEF)) \
+	  VIEWS_SDC=$(VIEWS_SDC_DIR)/portofino_$(VIEWS_MODE).sdc VIEWS_SDC_OUT=$(abspath $@).part
+	mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+views-check: $(VIEWS_FILES)
+	$(VIEWS_CHECK) $(VIEWS_DIR)
+
+# The check must refuse an abstract that lacks one port, and a fast model
+# that was written at the slow corner.
+views-check-bad: $(VIEWS_FILES)
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)/pin $(VIEWS_BAD)/corner
+	for view in $(notdir $(VIEWS_FILES)); do \
+	  ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_BAD)/pin/$$view; \
+	  ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_BAD)/corner/$$view; \
+	done
+	rm $(VIEWS_BAD)/pin/portofino.lef
+	sed '/^  PIN stub_valid$$/,/^  END stub_valid$$/d' $(VIEWS_DIR)/portofino.lef > $(VIEWS_BAD)/pin/portofino.lef
+	! $(VIEWS_CHECK) $(VIEWS_BAD)/pin
+	ln -sf $(abspath $(VIEWS_DIR))/portofino_slow.lib $(VIEWS_BAD)/corner/portofino_fast.lib
+	! $(VIEWS_CHECK) $(VIEWS_BAD)/corner
