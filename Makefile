@@ -3,21 +3,25 @@
 # ===========================================================================
 
 SHELL       := /bin/bash
-PDK_ROOT    ?= /opt/pdk
-FLOW_HOME   ?= /opt/orfs/flow
-NUM_CORES   ?= 8
-SIGNOFF     ?= signoff
-CONFIG      := signoff/portofino.toml
+PDK_ROOT     ?= /opt/pdk
+FLOW_HOME    ?= /opt/orfs/flow
+NUM_CORES    ?= 8
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 8
+CONFIG       := signoff/portofino.toml
 
 export PDK_ROOT FLOW_HOME
 
 .PHONY: all test ci bench mutants model place placed-checks early check-floorplan \
-        check-floorplan-bad picture equiv-placed final clock-check signoff clean FORCE
+        check-floorplan-bad check-final picture equiv-placed final clock-check utilization-check \
+        utilization-check-bad power-sources signoff clean FORCE
 
 all: place
 
 include tools/tools.mk
 include flow/scan.mk
+include tests/reset/reset.mk
+include flow/views.mk
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -102,12 +106,25 @@ utilization-check-bad: $(FINAL_DEF)
 	! $(FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/utilization.tcl RUN_LOG_NAME_STEM=utilization_bad \
 	  UTILIZATION_LAYOUT=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb UTILIZATION_STAGE=final UTILIZATION_MAX=40
 
-# The whole sign-off and the project's own checks of the final layout
+# Feed points of the chip's supply straps, written into the [power] table
+power-sources: $(FINAL_DEF)
+	python3 flow/power_sources.py $(FINAL_DEF) --check $(CONFIG) \
+	  || { echo "Rewrite the table with: python3 flow/power_sources.py $(FINAL_DEF)"; false; }
+
+# The whole sign-off and the project's own checks of the final layout. The
+# scan and reset checks run on the netlist of the routed database.
+FINAL_NETLIST := build/flow/final.v
+FINAL_CHECKS  := SCAN_LAYOUT=6_final.odb SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST)
+
 signoff: $(FINAL_DEF)
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
-	$(MAKE) scan-check || status=1; \
+	$(MAKE) power-sources || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) scan-check $(FINAL_CHECKS) || status=1; \
+	$(MAKE) reset-check $(FINAL_CHECKS) || status=1; \
+	$(MAKE) utilization-check || status=1; \
 	$(MAKE) clock-check || status=1; \
+	$(MAKE) check-final || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -119,6 +136,10 @@ check-floorplan: $(PLACED_DEF)
 	  CHECK_DEF=$(CURDIR)/$(FLOW_RESULTS)/2_floorplan.odb.def
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_placed \
 	  CHECK_DEF=$(CURDIR)/$(PLACED_DEF)
+
+check-final: $(FINAL_DEF)
+	$(FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
+	  CHECK_DEF=$(CURDIR)/$(FINAL_DEF)
 
 # The check must refuse a bank moved into the east strip.
 check-floorplan-bad: $(PLACED_DEF)
@@ -164,7 +185,7 @@ model:
 
 test: ci
 
-ci: mutants synth place placed-checks equiv-placed scan-check scan-check-bad
+ci: mutants synth place placed-checks equiv-placed scan-check scan-check-bad reset-check reset-check-bad
 
 clean:
 	rm -rf build/syn build/flow build/stamp build/signoff
