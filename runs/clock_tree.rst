@@ -42,12 +42,56 @@ figures below on the global-route database, with estimated wires.
 The report also failed as it must: with its skew limit lowered to 0.2 ns it
 exited with 1, and at an unknown corner with 2.
 
-3 Open
+3 Skew at the slow corner
+=========================
+
+The first routed layout (final-1) missed the skew limit at the slow corner,
+0.727 ns over flops and SRAM clock pins on the sign-off's extracted
+parasitics. Arrivals by tap showed two causes::
+
+   flop gated=0   n= 5049  min=1.749  max=2.303
+   flop gated=1   n= 2688  min=2.300  max=2.476
+   gate           n=  128  min=1.786  max=1.861
+
+The gated frame-buffer flops behind the four east gate taps came last. Their
+gates' twin buffers were fed one trunk stage ahead of the register taps, but
+the trunk fanout split of final-1 put one buffer back in front of the gates,
+so the gate delay and the gated leaf trees (about 0.55 ns) were not made up.
+The earliest sinks were the two core reset synchronizer flops, the only sinks
+of a tap at the west end, which the tree builder left without leaf buffers,
+so they saw the clock about 0.3 ns ahead of every other flop.
+
+Two changes to ``flow/clock_tree.tcl`` followed. The twin buffers are fed
+``CTS_GATE_ADVANCE`` (3) trunk stages ahead of their tap, one more than
+before, and a tap with fewer than two clusters of sinks hands them to the
+nearest tap that gets a leaf tree. Run cts-2 took the placement of place-3
+through the changed tree, routing and the GDS (commit 72dcf32).
+
+.. table:: Clock figures before and after, extracted parasitics
+
+   ==============================  ==============  ==============
+   Figure                          final-1         cts-2
+   ==============================  ==============  ==============
+   skew, slow (ns)                 0.727           0.336
+   skew, typical (ns)              -               0.219
+   skew, fast (ns)                 0.315           0.148
+   insertion, slow (ns)            2.476           2.348
+   gated flops, slow (ns)          2.300-2.476     2.116-2.271
+   other flops, slow (ns)          1.749-2.303     1.932-2.247
+   setup WNS, slow func (ns)       +0.496          +0.475
+   hold WNS, fast func (ns)        +0.057          +0.058
+   ==============================  ==============  ==============
+
+The final-1 skew of 0.705 ns in the README came from the same report on
+global-route estimates. The report now reads the sign-off's extracted
+parasitics, at all three corners and in both modes; the modes give the same
+arrivals. The latest sinks are now the register inputs of bank 4, behind
+the one trunk split that remains on its tap.
+
+4 Open
 ======
 
-Two nets of the tree builder's own top levels carry 15 and 9 loads, over the
-fanout limit of 8. Splitting the gate taps into twin buffers did not mend
-them and raised the skew to 0.79 ns, so that change was taken back. The
-bunch clock gets the stock tree and was not measured. Nothing was extracted
-or routed in detail, the stitched placement of place-3 has not been taken
-through the tree, and the sign-off was not run on it.
+Trunk nets on which the tree builder hangs more than eight loads are split
+after the tree (``flow/post_cts.tcl``), which adds a stage on two register
+taps in each run. The bunch clock gets the stock tree, and its skew is
+judged only by the sign-off's clock checks, not by the project's report.
