@@ -180,6 +180,32 @@ puts [format "skew      %6.3f ns (limit %.3f)" $skew $skew_limit]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Hold into the SRAM inputs
+set sram_hold  INF
+set sram_count 0
+set sram_cells {}
+foreach sink $sinks {
+  lassign $sink kind iterm
+  set name [[$iterm getInst] getName]
+  if {$kind ne "sram" || $name in $sram_cells} continue
+  lappend sram_cells $name
+  set cell [get_cells $name]
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF"} continue
+    incr sram_count
+    if {$sram_hold eq "INF" || $slack < $sram_hold} {
+      set sram_hold $slack
+      set sram_pin  [get_full_name $pin]
+    }
+  }
+}
+if {$sram_count == 0} {
+  puts "Clock report: no timed SRAM input"
+  exit 2
+}
+puts [format "sram hold %6.3f ns over %d timed inputs, worst at %s" $sram_hold $sram_count $sram_pin]
+
 set misses 0
 if {$all_max > $insertion_limit} {
   puts "FAIL insertion delay over the limit"
@@ -187,6 +213,10 @@ if {$all_max > $insertion_limit} {
 }
 if {$skew > $skew_limit} {
   puts "FAIL skew over the limit"
+  incr misses
+}
+if {$sram_hold < 0} {
+  puts "FAIL hold missed into an SRAM input"
   incr misses
 }
 if {$misses > 0} {
