@@ -37,8 +37,11 @@ build/stamp/%.sha: FORCE
 STAMP_synth      := tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc) $(RTL_FILES)
 STAMP_VARS_synth := LANES=$(LANES)
 
-STAMP_place := $(SYN_DIR)/portofino.v $(wildcard flow/*.tcl flow/*.mk) flow/config.mk \
-               constraints/portofino.sdc tools/flow.mk
+# The layout's inputs are the netlist, the settings and the hook scripts
+# that config.mk names, so a change to a report script reruns no layout.
+STAMP_place := $(SYN_DIR)/portofino.v flow/config.mk constraints/portofino.sdc tools/flow.mk \
+               $(addprefix flow/,outline.tcl scan_swap.tcl floorplan.tcl tracks.tcl pdn.tcl \
+                 scan_stitch.tcl clock_tree.tcl post_cts.tcl report_placed.tcl)
 
 # ---------------------------------------------------------------------------
 # Layout through placement
