@@ -13,7 +13,7 @@ CONFIG       := signoff/portofino.toml
 export PDK_ROOT FLOW_HOME
 
 .PHONY: all test ci bench mutants model place placed-checks early check-floorplan \
-        check-floorplan-bad check-final picture equiv-placed final clock-check utilization-check \
+        check-floorplan-bad check-final picture picture-final equiv-placed final clock-check utilization-check \
         utilization-check-bad power-sources signoff clean FORCE
 
 all: place
@@ -158,6 +158,13 @@ picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen $(FLOW) run OPENROAD_EXE=$$(command -v openroad) \
 	  RUN_SCRIPT=$(CURDIR)/flow/placed_image.tcl RUN_LOG_NAME_STEM=placed_image \
 	  IMAGE_DEF=$(CURDIR)/$(PLACED_DEF) IMAGE_FILE=$(CURDIR)/build/flow/placed.png
+
+# A picture of the final layout, and a reduced copy of it for runs/routed.png
+picture-final: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen $(FLOW) run OPENROAD_EXE=$$(command -v openroad) \
+	  RUN_SCRIPT=$(CURDIR)/flow/placed_image.tcl RUN_LOG_NAME_STEM=routed_image \
+	  IMAGE_DEF=$(CURDIR)/$(FINAL_DEF) IMAGE_FILE=$(CURDIR)/build/flow/routed.png
+	convert build/flow/routed.png -resize 800x -colors 64 build/flow/routed_small.png
 
 placed-checks: check-floorplan check-floorplan-bad early
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# placed_image.tcl  Picture of a placed DEF
+# placed_image.tcl  Picture of a placed or routed DEF
 # ============================================================================
 
 read_lef $::env(TECH_LEF)
