@@ -28,6 +28,8 @@ stage did not produce the figure.
    place-3      c931fa8    stitched placement, 2    +0.660    0.000     -       0.098      -      53,676       1,113,076
    cts-1        ccb5040    own tree, global route   +0.691    0.000     +0.100  0          -      -            -
    final-1      6e8cf54    routed, sign-off         +0.496    0.000     +0.057  0          0      53,666       1,184,729
+   cts-2        72dcf32    gate feed, routed        +0.475    0.000     +0.058  0          -      53,666       1,193,120
+   final-2      426797f    clean make signoff       +0.475    0.000     +0.058  0          0      53,666       1,193,120
    ===========  =========  =======================  ========  ========  ======  =========  =====  ===========  ==================
 
 The records below give the reasons.
@@ -42,10 +44,12 @@ The records below give the reasons.
    ``placement.rst``                placed timing, floorplan figures and the next fixes
    ``signoff_excerpts.rst``         bench, mutants and early sign-off lines
    ``clock_tree.rst``               own trunk and spines against the stock tree
-   ``full_signoff.rst``             first routed layout, whole sign-off, misses
+   ``full_signoff.rst``             routed layouts, whole sign-off, make signoff
    ===============================  ==================================================
 
 ``placed.png`` is the placed layout of run place-2 and ``routed.png`` the
-routed layout of final-1. Run cts-1 took the
+routed layout of final-2 (``make picture-final``). Run cts-1 took the
 placement of place-2 through the plan's clock tree and global route; its hold
-figure is the worse of the two corners.
+figure is the worse of the two corners. Run final-2 is ``make signoff`` on a
+clean checkout, from synthesis to the GDS and every check; its layout is
+identical to that of cts-2 (same database hashes at every stage).

@@ -43,6 +43,20 @@ catches. Mutant 107 cannot change a port: every core reset is followed by two cy
 of flush, because the bunch reset request synchronizer leaves reset with the
 request asserted, and the flush clears ``clear_seq`` too.
 
+The numbers above belong to the draw on the RTL of commit ef1acfc. The
+stub-port skid register of commit 8a44950 shifted the numbering by one. On
+the frozen RTL the same two mutants survive as 27 of the whole draw
+(``!stale_hit[b][f]`` stuck at 0) and 106 of the control draw
+(``u_writer.clear_seq`` never reset), in CI and in run final-2 alike::
+
+   PASS  mutants      2 of 2 items passed, 1791 s
+           note: survivor 27 (all): rtl/pixel_writer.sv:383: '!stale_hit[b][f]'
+           stuck at 0, in the logic of u_writer.stale_pick
+           note: survivor 106 (control): rtl/pixel_writer.sv:401:
+           u_writer.clear_seq is never reset
+   all: 96.667 % (at least 85), 29 of 30 caught (7 others proved equivalent)
+   control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
 2 Coverage
 ==========
 
