@@ -15,7 +15,7 @@ VIEWS_ODB      = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_GDS      = $(VIEWS_RESULTS)/6_final.gds
 VIEWS_SPEF     = $(VIEWS_DIR)/portofino.spef
 VIEWS_SDC_DIR  = $(VIEWS_PROJECT)/constraints
-VIEWS_FILES    = $(addprefix $(VIEWS_DIR)/portofino,.gds .lef .v .spef .sdc _shift.sdc) \
+VIEWS_FILES    = $(addprefix $(VIEWS_DIR)/portofino,.gds .lef .v .spef _slow.spef _fast.spef .sdc _shift.sdc) \
                  $(VIEWS_CORNERS:%=$(VIEWS_DIR)/portofino_%.lib)
 
 VIEWS_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -60,15 +60,32 @@ $(VIEWS_SPEF): $(VIEWS_ODB) $(VIEWS_SCRIPTS)/views_parasitics.tcl
 	  VIEWS_ODB=$(abspath $<) VIEWS_SPEF=$(abspath $@).part
 	mv $@.part $@
 
+# The extraction rules are nominal only. The slow and fast copies scale every
+# capacitance by 1.12 and 0.88, as the sign-off does for its corners.
+VIEWS_CAP_slow = 1.12
+VIEWS_CAP_fast = 0.88
+
+$(VIEWS_DIR)/portofino_slow.spef $(VIEWS_DIR)/portofino_fast.spef: \
+                              $(VIEWS_DIR)/portofino_%.spef: $(VIEWS_SPEF) $(VIEWS_SCRIPTS)/scale_spef.py
+	python3 $(VIEWS_SCRIPTS)/scale_spef.py $< $@.part $(VIEWS_CAP_$*)
+	mv $@.part $@
+
 # ----------------------------------------------------------------------------
 # Timing models
 # ----------------------------------------------------------------------------
 
-# One session a corner
+# One session a corner, each with its own corner's parasitics
+VIEWS_SPEF_slow = $(VIEWS_DIR)/portofino_slow.spef
+VIEWS_SPEF_typ  = $(VIEWS_SPEF)
+VIEWS_SPEF_fast = $(VIEWS_DIR)/portofino_fast.spef
+
+$(VIEWS_DIR)/portofino_slow.lib: $(VIEWS_SPEF_slow)
+$(VIEWS_DIR)/portofino_fast.lib: $(VIEWS_SPEF_fast)
+
 $(VIEWS_DIR)/portofino_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SCRIPTS)/views_timing.tcl \
                               $(VIEWS_SDC_DIR)/portofino_views.sdc $(VIEWS_SDC_DIR)/portofino.sdc
 	$(VIEWS_FLOW) run RUN_SCRIPT=$(VIEWS_SCRIPTS)/views_timing.tcl RUN_LOG_NAME_STEM=views_timing_$* \
-	  VIEWS_CORNER=$* VIEWS_ODB=$(abspath $<) VIEWS_SPEF=$(abspath $(VIEWS_SPEF)) \
+	  VIEWS_CORNER=$* VIEWS_ODB=$(abspath $<) VIEWS_SPEF=$(abspath $(VIEWS_SPEF_$*)) \
 	  VIEWS_SDC=$(VIEWS_SDC_DIR)/portofino_views.sdc VIEWS_LIB=$(abspath $@).part
 	mv $@.part $@
 
@@ -95,15 +112,18 @@ $(VIEWS_DIR)/portofino.sdc $(VIEWS_DIR)/portofino_shift.sdc: \
 views-check: $(VIEWS_FILES)
 	$(VIEWS_CHECK) $(VIEWS_DIR)
 
-# The check must refuse an abstract that lacks one port, and a fast model
-# that was written at the slow corner.
+# The check must refuse an abstract that lacks one port, a fast model that
+# was written at the slow corner, and nominal parasitics given as the slow ones.
 views-check-bad: $(VIEWS_FILES)
 	rm -rf $(VIEWS_BAD)
-	mkdir -p $(VIEWS_BAD)/pin $(VIEWS_BAD)/corner
+	mkdir -p $(VIEWS_BAD)/pin $(VIEWS_BAD)/corner $(VIEWS_BAD)/parasitics
 	for view in $(notdir $(VIEWS_FILES)); do \
 	  ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_BAD)/pin/$$view; \
 	  ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_BAD)/corner/$$view; \
+	  ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_BAD)/parasitics/$$view; \
 	done
+	ln -sf $(abspath $(VIEWS_SPEF)) $(VIEWS_BAD)/parasitics/portofino_slow.spef
+	! $(VIEWS_CHECK) $(VIEWS_BAD)/parasitics
 	rm $(VIEWS_BAD)/pin/portofino.lef
 	sed '/^  PIN stub_valid$$/,/^  END stub_valid$$/d' $(VIEWS_DIR)/portofino.lef > $(VIEWS_BAD)/pin/portofino.lef
 	! $(VIEWS_CHECK) $(VIEWS_BAD)/pin

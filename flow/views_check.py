@@ -15,6 +15,12 @@ CORNERS = {
     "fast": (1.32, -40.0),
 }
 
+# Capacitance of the slow and fast parasitics against the nominal SPEF
+CAP_SCALE = {
+    "slow": 1.12,
+    "fast": 0.88,
+}
+
 MODES = {
     "portofino.sdc":       (0, {"clk": 7.5,  "bx_clk": 24.95}),
     "portofino_shift.sdc": (1, {"clk": 40.0, "bx_clk": 40.0}),
@@ -154,6 +160,7 @@ def check_spef(path, design, ports):
     found_design = None
     spef_ports = {}
     nets = 0
+    total = 0.0
     section = None
     with open(path, errors="replace") as handle:
         for line in handle:
@@ -164,6 +171,7 @@ def check_spef(path, design, ports):
             elif line.startswith("*D_NET"):
                 section = "nets"
                 nets += 1
+                total += float(line.split()[2])
             elif section == "ports" and line.strip():
                 fields = line.split()
                 spef_ports[fields[0]] = fields[1] if len(fields) > 1 else ""
@@ -174,6 +182,7 @@ def check_spef(path, design, ports):
     for name, direction in ports.items():
         if spef_ports.get(name) != direction:
             fail("SPEF", f"port {name} missing or not {direction}")
+    return total
 
 
 # ----------------------------------------------------------------------------
@@ -242,6 +251,7 @@ def main():
     design = arguments.design
 
     views = [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}.spef",
+             *[f"{design}_{corner}.spef" for corner in CAP_SCALE],
              *MODES, *[f"{design}_{corner}.lib" for corner in CORNERS]]
     present = {}
     for view in views:
@@ -261,7 +271,14 @@ def main():
     if ports and f"{design}.lef" in present:
         check_lef(present[f"{design}.lef"], design, ports)
     if ports and f"{design}.spef" in present:
-        check_spef(present[f"{design}.spef"], design, ports)
+        nominal = check_spef(present[f"{design}.spef"], design, ports)
+        for corner, scale in CAP_SCALE.items():
+            view = f"{design}_{corner}.spef"
+            if view not in present:
+                continue
+            total = check_spef(present[view], design, ports)
+            if nominal <= 0 or abs(total / nominal - scale) > 0.01:
+                fail(view, f"capacitance {total:.1f} pF is not {scale} times the nominal {nominal:.1f} pF")
     for corner in CORNERS:
         view = f"{design}_{corner}.lib"
         if ports and view in present:
