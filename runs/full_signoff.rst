@@ -133,6 +133,12 @@ The sign-off's figures of final-2 are listed below, with those of final-1.
    router violations, DRC       0, 0                0, 0
    ===========================  ==================  ==================
 
+The feed point check (``make power-sources``) refused a copy of the
+configuration with one point moved by 1 um ("the sources in ... differ"),
+and the clock report failed as it must on the final-2 layout with its skew
+limit lowered to 0.3 ns ("FAIL skew over the limit") and with a SPEF that
+does not exist ("cannot read").
+
 The drop of final-2 comes from the chip's feed points: TopMetal2 straps of
 one net every 200 um, crossing each TopMetal1 supply pin (``flow/README.rst``,
 Section 2.4), 304 points on VDD and 273 on VSS. Because the block's own
@@ -149,6 +155,11 @@ one SPEF, a timing model at each of the slow, typical and fast corners (each
 in a session of its own, from ``constraints/portofino_views.sdc``) and the
 func and shift SDC; the check passed on them and refused a LEF without one
 pin and a fast model written at the slow corner. The platform's extraction
-rules are nominal only, so the SPEF and all three timing models rest on
-nominal RC; the sign-off scales capacitance by 1.12 and 0.88 for its slow
-and fast corners, which the views do not.
+rules are nominal only, so that first set rested on nominal RC at every
+corner. The views now add slow and fast SPEF copies with every capacitance
+scaled by 1.12 and 0.88, as the sign-off derives its own corners, and each
+timing model reads its corner's copy. On the same layout (1 minute) the
+check passed and also refused the nominal SPEF given as the slow one::
+
+   FAIL portofino_slow.spef: capacitance 752.7 pF is not 1.12 times the
+   nominal 752.7 pF
