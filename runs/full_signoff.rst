@@ -146,6 +146,11 @@ TopMetal1 pins run every 75.6 um per net, a denser chip grid would change
 little. The sign-off's ``clock_skew_ns`` figure stays at 0.811 ns; it is not
 the plan's sink skew, and the sign-off's ``clocks`` check passes.
 
+A second whole run with ``--record`` on the same layout, from a checkout of
+commit 1498554 (54 minutes on seven cores), ended with ``SIGNOFF PASS
+portofino: 28 passed`` and wrote the final-2 figures to
+``runs/signoff.csv``.
+
 5 Hand-off views
 ================
 

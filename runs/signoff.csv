@@ -3,16 +3,16 @@ portofino,bench_dropped,0
 portofino,bench_lookups_per_cycle,1.804
 portofino,bench_steady_end_ns,54379
 portofino,bench_steady_start_ns,6229
-portofino,cell_area_um2,1.18473e+06
+portofino,cell_area_um2,1.19312e+06
 portofino,core_area_um2,4.16969e+06
 portofino,die_area_um2,4.26475e+06
 portofino,excepted_endpoints,17184
 portofino,exceptions,8
-portofino,hold_slack_ns,0.056568
+portofino,hold_slack_ns,0.058437
 portofino,max_delays_ns,7.5
 portofino,period_ns,7.5
-portofino,power_mw,79.5852
-portofino,setup_slack_ns,0.496446
+portofino,power_mw,79.8154
+portofino,setup_slack_ns,0.474623
 portofino,synth_cells,53666
 portofino,timed_endpoints,57610
-portofino,wire_length_um,4.77507e+06
+portofino,wire_length_um,4.78385e+06
