@@ -87,3 +87,7 @@ min    = 1.8
 [[goal]]
 figure = "bench_dropped"             # FIGURE dropped, clusters and stubs lost
 max    = 0
+
+[[goal]]
+figure = "die_area_um2"              # outline at 49% starting utilization, fixed at RTL freeze
+max    = 4270000
