@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# break_reset.py  Netlist copy with one output flop out of reset
+# break_reset.py  Netlist copy with one flop pin tied off
 # ============================================================================
 
 import argparse
@@ -24,11 +24,18 @@ def read_instances(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Tie the reset of the flop behind an output port inactive.")
+    parser = argparse.ArgumentParser(description="Tie one pin of the flop behind a net to another net.")
     parser.add_argument("netlist")
     parser.add_argument("output")
-    parser.add_argument("--port", default="cfg_out_valid")
+    parser.add_argument("--net", "--port", dest="net", default="cfg_out_valid", help="port or net that the flop drives")
+    parser.add_argument("--pin", default="RESET_B", help="flop pin to reconnect")
+    parser.add_argument("--tie", default="1'b1", help="net or constant that the pin gets")
     arguments = parser.parse_args()
+
+    # An escaped name ends at white space
+    tie = arguments.tie
+    if tie.startswith("\\") and not tie.endswith(" "):
+        tie += " "
 
     with open(arguments.netlist) as netlist:
         text = netlist.read()
@@ -39,8 +46,12 @@ def main():
             if pin in instance[2]:
                 drivers[instance[2][pin]] = instance
 
-    # Walk back from the port through buffers and inverters
-    net = arguments.port
+    known_nets = {net for instance in instances for net in instance[2].values()}
+    if not re.match(r"1'b[01]$", tie) and tie.strip() not in known_nets:
+        sys.exit(f"break_reset: no cell pin is on {tie.strip()}")
+
+    # Walk back from the net through buffers and inverters
+    net = arguments.net.strip()
     path = []
     while True:
         if net not in drivers:
@@ -50,14 +61,17 @@ def main():
         if "RESET_B" in pins:
             break
         if not re.match(r"sg13g2_(buf|inv)_\d+$", cell) or "A" not in pins:
-            sys.exit(f"break_reset: {name} ({cell}) on the path of {arguments.port} is no buffer or flop")
+            sys.exit(f"break_reset: {name} ({cell}) on the path of {arguments.net} is no buffer or flop")
         net = pins["A"]
 
+    if arguments.pin not in pins:
+        sys.exit(f"break_reset: {name} ({cell}) has no pin {arguments.pin}")
     start, end = span
-    connections = re.sub(r"\.RESET_B\(\s*[^()]*?\s*\)", ".RESET_B(1'b1)", text[start:end], count=1)
+    connections = re.sub(r"\." + arguments.pin + r"\(\s*[^()]*?\s*\)", lambda match: f".{arguments.pin}({tie})",
+                         text[start:end], count=1)
     text = text[:start] + connections + text[end:]
-    print(f"break_reset: RESET_B of {name} ({cell}) tied high, it drives {arguments.port} "
-          f"through {len(path) - 1} cells")
+    print(f"break_reset: {arguments.pin} of {name} ({cell}) moved from {pins[arguments.pin]} to {tie.strip()}, "
+          f"it drives {arguments.net.strip()} through {len(path) - 1} cells")
 
     with open(arguments.output, "w") as output:
         output.write(text)

@@ -5,6 +5,7 @@
 
 import argparse
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -13,6 +14,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 TESTBENCH = os.path.join(HERE, "reset_x_tb.sv")
 TOP = "reset_x_tb"
 PASSED = "reset check: end of run, passed"
+SEQUENCES = ("both", "core", "bunch")
+VERDICT = re.compile(r"^reset check: sequence (\w+): (passed|FAILED)")
 
 # Kit models, below libs.ref
 MODELS = (
@@ -75,12 +78,29 @@ def main():
         output.write(text)
     print(text, end="", flush=True)
 
+    # One verdict line per sequence, none missing and none twice
+    verdicts = {}
+    for line in text.splitlines():
+        match = VERDICT.match(line)
+        if match:
+            verdicts.setdefault(match.group(1), []).append(match.group(2))
+    for name in SEQUENCES:
+        found = verdicts.get(name, [])
+        result = found[0] if len(found) == 1 else "no verdict" if not found else "verdict twice"
+        print(f"reset_check: sequence {name:<6} {result}", flush=True)
+    unexpected = sorted(set(verdicts) - set(SEQUENCES))
+    if unexpected:
+        fail(f"verdict of an unknown sequence: {', '.join(unexpected)}")
+
     if status is None:
         fail(f"no end of run within {arguments.timeout} s")
     if status != 0:
         fail(f"the simulation exited with {status}")
     if PASSED not in text.splitlines():
         fail("the simulation ended without its closing line")
+    for name in SEQUENCES:
+        if verdicts.get(name) != ["passed"]:
+            fail(f"sequence {name} did not pass")
     print("reset_check: passed", flush=True)
 
 
