@@ -12,9 +12,9 @@ CONFIG       := signoff/portofino.toml
 
 export PDK_ROOT FLOW_HOME
 
-.PHONY: all test ci bench mutants model place placed-checks early check-floorplan \
+.PHONY: all test ci bench mutants model place scan-inserted placed-checks early check-floorplan \
         check-floorplan-bad check-final picture picture-final equiv-placed final clock-check utilization-check \
-        utilization-check-bad power-sources signoff clean FORCE
+        utilization-check-bad power-sources signoff signoff-base clean FORCE
 
 all: place
 
@@ -64,6 +64,18 @@ $(PLACED_DEF): build/stamp/place.sha $(SYN_DIR)/portofino.v
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_placed_timing \
 	  >> build/flow/flow.log 2>&1
 	cp build/flow/logs/ihp-sg13g2/portofino/base/3_placed_timing.log build/flow/placed_timing.log
+
+# The netlist right after scan stitching, with the base pins and places:
+# the frozen start of the reduced-outline revision.
+SCAN_INSERTED := build/flow/scan_inserted.v
+
+scan-inserted: $(SCAN_INSERTED)
+
+$(SCAN_INSERTED): $(PLACED_DEF)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=write_scan_inserted \
+	  NETLIST_ODB=$(CURDIR)/$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb NETLIST_OUT=$(CURDIR)/$@.part \
+	  NETLIST_DEF=$(CURDIR)/$(@:.v=.def)
+	mv $@.part $@
 
 # ---------------------------------------------------------------------------
 # Clock tree, routing and GDS
@@ -119,7 +131,15 @@ power-sources: $(FINAL_DEF)
 FINAL_NETLIST := build/flow/final.v
 FINAL_CHECKS  := SCAN_LAYOUT=6_final.odb SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST)
 
-signoff: $(FINAL_DEF)
+# Both revisions from the same frozen netlist, then the views of both
+signoff:
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) reduced-signoff || status=1; \
+	$(MAKE) views-check views-check-bad || status=1; \
+	exit $$status
+
+signoff-base: $(FINAL_DEF)
 	status=0; \
 	$(MAKE) power-sources || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
@@ -195,7 +215,14 @@ model:
 
 test: ci
 
-ci: mutants synth place placed-checks equiv-placed scan-check scan-check-bad reset-check reset-check-bad
+ci: mutants synth place placed-checks equiv-placed scan-check scan-check-bad reset-check reset-check-bad \
+    reduced-ci
 
 clean:
-	rm -rf build/syn build/flow build/stamp build/signoff
+	rm -rf build/syn build/flow build/reduced build/views build/stamp build/signoff
+
+# ---------------------------------------------------------------------------
+# Reduced-outline revision
+# ---------------------------------------------------------------------------
+
+include flow/reduced/reduced.mk

@@ -46,6 +46,24 @@ set settings [list \
   MAX_ROUTING_LAYER  $top_signal_layer]
 
 # ----------------------------------------------------------------------------
+# Reduced outline
+# ----------------------------------------------------------------------------
+
+# The reduced revision has already lost the strip, so nothing is held back
+# at the east. Its outline is fixed, so the start utilization is only
+# reported here. The pin check compares the outline with the base.
+set revision [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "base"}]
+if {$revision eq "reduced"} {
+  set east_strip  0.0
+  set core_aspect 1.88
+  set settings [list \
+    EAST_STRIP_PERCENT $east_strip \
+    MACRO_PLACE_HALO   [list $end_halo $edge_halo] \
+    BANK_REGISTER_BAND $register_band \
+    MAX_ROUTING_LAYER  $top_signal_layer]
+}
+
+# ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
 
@@ -141,14 +159,14 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set aspect      [expr {double([$core dx]) / [$core dy]}]
 set stage       [expr {$placed > 0 ? "placed" : "floorplan"}]
 
-if {$stage eq "floorplan"} {
+if {$stage eq "floorplan" && $revision eq "base"} {
   if {abs($utilization - $start_utilization) > $utilization_band} {
     violation [format "utilization %.2f%% at the start, the target is %.0f%% +- %.0f" \
                  $utilization $start_utilization $utilization_band]
   }
 }
 if {abs($aspect - $core_aspect) > 0.01} {
-  violation [format "core aspect %.3f, the target is %.1f (east-west long)" $aspect $core_aspect]
+  violation [format "core aspect %.3f, the target is %.2f (east-west long)" $aspect $core_aspect]
 }
 
 # ----------------------------------------------------------------------------
@@ -563,7 +581,7 @@ if {$stitched > 0} {
 # Verdict
 # ----------------------------------------------------------------------------
 
-puts [format "Floorplan check of %s (%s)" [file tail $::env(CHECK_DEF)] $stage]
+puts [format "Floorplan check of %s (%s, %s revision)" [file tail $::env(CHECK_DEF)] $stage $revision]
 puts [format "  core          %s x %s um, aspect %.3f" [microns [$core dx]] [microns [$core dy]] $aspect]
 puts [format "  utilization   %.2f%%" $utilization]
 puts [format "  macros        %d in %d rows" [llength $macros] [llength $row_keys]]

@@ -5,7 +5,7 @@
 # Utilization counts the standard cells without fill, decap and well taps,
 # plus the macros, over the core area. A floorplan is held to within one
 # point of CORE_UTILIZATION, a final layout to UTILIZATION_MAX where that is
-# set.
+# set. A report stage only prints.
 set layout $::env(UTILIZATION_LAYOUT)
 if {![file readable $layout]} {
   puts "Utilization: cannot read $layout"
@@ -81,8 +81,8 @@ if {$stage eq "start"} {
   } else {
     puts "No final limit is set for this revision."
   }
-} else {
-  puts "Utilization: stage $stage is neither start nor final"
+} elseif {$stage ne "report"} {
+  puts "Utilization: stage $stage is not start, report or final"
   exit 2
 }
 if {$misses > 0} {

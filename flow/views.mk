@@ -7,7 +7,7 @@ VIEWS_PROJECT := $(abspath $(VIEWS_SCRIPTS)/..)
 
 VIEWS_WORK    ?= build/flow
 VIEWS_RESULTS ?= $(VIEWS_WORK)/results/ihp-sg13g2/portofino/base
-VIEWS_DIR     ?= build/views
+VIEWS_DIR     ?= build/views/base
 VIEWS_BAD     ?= $(VIEWS_DIR)_bad
 VIEWS_CORNERS  = slow typ fast
 
@@ -23,9 +23,28 @@ VIEWS_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  NUM_CORES=$(NUM_CORES)
 VIEWS_CHECK    = python3 $(VIEWS_SCRIPTS)/views_check.py --design portofino
 
-.PHONY: views views-check views-check-bad
+.PHONY: views views-check views-check-bad views-set views-check-set views-check-bad-set
 
-views: $(VIEWS_FILES)
+# ----------------------------------------------------------------------------
+# Both revisions
+# ----------------------------------------------------------------------------
+
+VIEWS_REDUCED = VIEWS_WORK=build/reduced VIEWS_RESULTS=build/reduced/results/ihp-sg13g2/portofino/reduced \
+                VIEWS_DIR=build/views/reduced
+
+views: final reduced-final
+	$(MAKE) views-set
+	$(MAKE) views-set $(VIEWS_REDUCED)
+
+views-check: views
+	$(MAKE) views-check-set
+	$(MAKE) views-check-set $(VIEWS_REDUCED)
+
+views-check-bad: views
+	$(MAKE) views-check-bad-set
+	$(MAKE) views-check-bad-set $(VIEWS_REDUCED)
+
+views-set: $(VIEWS_FILES)
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -109,12 +128,12 @@ $(VIEWS_DIR)/portofino.sdc $(VIEWS_DIR)/portofino_shift.sdc: \
 # Checks
 # ----------------------------------------------------------------------------
 
-views-check: $(VIEWS_FILES)
+views-check-set: $(VIEWS_FILES)
 	$(VIEWS_CHECK) $(VIEWS_DIR)
 
 # The check must refuse an abstract that lacks one port, a fast model that
 # was written at the slow corner, and nominal parasitics given as the slow ones.
-views-check-bad: $(VIEWS_FILES)
+views-check-bad-set: $(VIEWS_FILES)
 	rm -rf $(VIEWS_BAD)
 	mkdir -p $(VIEWS_BAD)/pin $(VIEWS_BAD)/corner $(VIEWS_BAD)/parasitics
 	for view in $(notdir $(VIEWS_FILES)); do \

@@ -1,0 +1,44 @@
+# ============================================================================
+# config.mk  Flow settings of the reduced-outline revision
+# ============================================================================
+
+REDUCED_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+# The base revision's scan-inserted netlist is the start: no synthesis, no
+# swap and no stitching here, so the chains keep their order.
+export WORK_HOME           ?= $(abspath $(REDUCED_DIR)/../../build/reduced)
+export SYNTH_NETLIST_FILES ?= $(abspath $(REDUCED_DIR)/../../build/flow/scan_inserted.v)
+
+include $(REDUCED_DIR)/../config.mk
+
+export FLOW_VARIANT = reduced
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The base die of 2907.84 x 1466.64 um loses 6% of its width at the east
+# edge (174.47 um). The core keeps the base margins and ends on the site
+# grid below that line, 5652 sites wide, so the strip is 174.72 um.
+unexport CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN
+export DIE_AREA  = 0 0 2733.12 1466.64
+export CORE_AREA = 10.08 11.34 2723.04 1455.30
+
+# The floorplan script keeps the banks west of the reduced core edge. That
+# edge is now the core's own, so no strip is held back.
+export EAST_STRIP_PERCENT = 0
+export POST_FLOORPLAN_TCL =
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The base cells over the narrower core already fill about 52%, so repair
+# has about four points left.
+export UTILIZATION_MAX = 56
