@@ -1,0 +1,472 @@
+.. ===========================================================================
+.. integration.rst  Portofino-SF integration notes for the chip
+.. ===========================================================================
+
+================================
+Portofino-SF integration notes
+================================
+
+1 Block
+=======
+
+Portofino-SF finds the pixel-strip stubs of one sensor half. It is one flat
+cell, ``portofino``, in IHP SG13G2 with ten ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+SRAM banks and 53,666 synthesized cells (run final-2). Its ports, formats,
+registers and resets are specified in the Portofino-SF interface, and its
+floorplan and clocking in the Portofino-SF implementation plan.
+
+The block is delivered in two revisions, both laid out from one frozen
+scan-inserted netlist with the same constraints. The base revision was signed
+off in run final-2, a ``make signoff`` of commit 426797f on a clean checkout.
+The reduced revision gives up a strip along the east edge to the output
+formatter. Its strip is 6% of the base width (174.47 um) rounded up to whole
+0.48 um sites, which is 364 sites or 174.72 um (6.01%). The two revisions are
+compared below.
+
+.. table:: Revisions
+
+   ==========================  ==========================  ==========================
+   Item                        Base                        Reduced
+   ==========================  ==========================  ==========================
+   revision                    ``portofino``               ``portofino_reduced``
+   cell in the views           ``portofino``               ``portofino``
+   die                         2907.84 x 1466.64 um        2733.12 x 1466.64 um
+   core                        2887.68 x 1443.96 um        2712.96 x 1443.96 um
+   core origin                 (10.08, 11.34) um           (10.08, 11.34) um
+   west, north and south pins  Section 4.2                 base position, layer and
+                                                           shape
+   east pins (``stub_*``)      on the edge at 2907.84 um   on the edge at 2733.12 um,
+                                                           base y and order
+   SRAM banks                  Section 4.1                 base positions
+   supply pins                 Section 4.3                 recomputed for the outline
+   scan chains                 Section 8                   base chains
+   placement, tree, routing    run final-2                 redone
+   views                       ``build/views/base/``       ``build/views/reduced/``
+   ==========================  ==========================  ==========================
+
+2 Choosing a revision
+=====================
+
+The output formatter east of the block grows by a second trigger uplink if
+the collaboration approves it. Without that uplink the chip places the base
+revision. With it, the formatter takes the east strip and the chip places the
+reduced revision. Both have the same function, ports and constraints. When
+both are placed with their origin at the same chip position, every west,
+north and south pin lands on the same spot, so the chip's routes to them
+serve either revision. A change of revision then
+touches only the east pins, the chip's supply straps over the strip and the
+views. Both sets of views describe the cell ``portofino``, so a chip library
+holds one set at a time.
+
+The scan chains are stitched once, in the base layout, and the reduced
+revision is laid out from that stitched netlist, so both have the same
+chains. Placement, clock tree and routing were made separately, so their
+timing and supply pins differ. The figures of Sections 5 and 6 belong to the
+base revision, and Section 10 compares the two.
+
+3 Hand-off views
+================
+
+3.1 Files
+---------
+
+``make views`` writes the views of both revisions from their final routed
+databases into ``build/views/base/`` and ``build/views/reduced/``. Each
+folder holds the files below.
+
+.. table:: Views
+
+   =======================  ==========================================================
+   File                     Content
+   =======================  ==========================================================
+   ``portofino.gds``        layout with the cell and SRAM layouts merged, top cell
+                            ``portofino``
+   ``portofino.lef``        abstract of class BLOCK, signal pins with antenna data,
+                            ``VDD`` and ``VSS`` on TopMetal1, Metal1 to TopMetal1
+                            obstructed over the whole block
+   ``portofino.v``          netlist without fill, decap and antenna cells and without
+                            supply connections
+   ``portofino.spef``       parasitics of the nominal extraction (typical corner)
+   ``portofino_slow.spef``  nominal parasitics with every capacitance x 1.12
+   ``portofino_fast.spef``  nominal parasitics with every capacitance x 0.88
+   ``portofino_slow.lib``   timing model, slow corner
+   ``portofino_typ.lib``    timing model, typical corner
+   ``portofino_fast.lib``   timing model, fast corner
+   ``portofino.sdc``        constraints of mode func
+   ``portofino_shift.sdc``  constraints of mode shift
+   =======================  ==========================================================
+
+The netlist has no supply pins because the kit's cell and SRAM models have
+none. The chip joins the block's supplies in the layout only.
+
+``make views-check`` checks both sets, and ``make views-check-bad`` shows the
+check refusing an abstract without the pin ``stub_valid``, a fast model
+written at the slow corner and the nominal SPEF given as the slow one. The
+individual checks are listed in the Portofino-SF layout, Section 7.5. On the
+views of final-2 the check passed and refused all three faulty copies
+(Routed layouts and sign-off, Section 5).
+
+3.2 Corners
+-----------
+
+The corners of the views are listed below.
+
+.. table:: Corners
+
+   ======  =======  ===========  ================================  =========================
+   Corner  Supply   Temperature  Libraries                         Parasitics
+   ======  =======  ===========  ================================  =========================
+   slow    1.08 V   125 C        cells and SRAM at 1.08 V, 125 C   ``portofino_slow.spef``
+   typ     1.20 V   25 C         cells and SRAM at 1.20 V, 25 C    ``portofino.spef``
+   fast    1.32 V   -40 C        cells at -40 C, SRAM at -55 C     ``portofino_fast.spef``
+   ======  =======  ===========  ================================  =========================
+
+The platform's extraction rules hold a nominal model only. The slow and fast
+parasitics are therefore the nominal extraction with every ground and
+coupling capacitance scaled by 1.12 and 0.88, as the sign-off derives its own
+corners. Resistance is not scaled. The kit's only fast SRAM model is at
+1.32 V and -55 C, and the fast corner pairs it with the cells at -40 C.
+
+3.3 Timing models and constraints
+---------------------------------
+
+Each timing model is written in a session of its own, with only its corner's
+libraries and parasitics loaded, from ``constraints/portofino_views.sdc``.
+That file is mode func without the input driving cell, so every arc from an
+input starts at the pin and the chip times its own driver. The delay arcs
+carry no OCV derate, while the setup and hold checks at the inputs include
+the 5% derate of the constraints. The chip's cell derate must therefore be
+applied to the block's delay arcs and not to its checks. The clock tree of
+``clk`` and ``bx_clk`` is carried as minimum and maximum clock tree path arcs
+(Section 5.2).
+
+``portofino.sdc`` and ``portofino_shift.sdc`` serve a flat timing run of the
+chip with the block's netlist and SPEF. They are written from the routed
+database with all three corners loaded, and each port delay counts from the
+clock pin of one register near the mean clock arrival (``-reference_pin``).
+In the final-2 views that register is ``g_bank[9].u_bank.rd_data[31]`` for
+the ``clk`` ports and ``u_pix_fifo.g_word[7].word[31]`` for the ``bx_clk``
+ports. The driving cell is written without a library, so that a session of
+one corner can read the files.
+
+4 Physical interface
+====================
+
+4.1 Outline and banks
+---------------------
+
+The origin of the block is its south-west corner. The core is inset 10.08 um
+from the west and east edges and 11.34 um from the south and north edges in
+both revisions. The ten SRAM banks stand in four rows, placed as R0 or MX
+only, at the same positions in both revisions. The eastmost banks (2 and 9)
+end at x = 2722.67 um in run final-2, west of the reduced core edge at
+2723.04 um.
+
+4.2 Signal pins
+---------------
+
+The signal pins are grouped by edge as listed below.
+
+.. table:: Pins by edge
+
+   =====  ==========================================================  ======
+   Edge   Ports                                                       Layer
+   =====  ==========================================================  ======
+   west   ``pix_data``, ``pix_valid``, ``str_data``, ``str_valid``    Metal3
+   north  ``cfg_in_*``, ``cfg_out_*``                                 Metal4
+   east   ``stub_data``, ``stub_ready``, ``stub_valid``               Metal3
+   south  ``clk``, ``bx_clk``, ``rst_n``, ``bx_rst_n``, ``scan_en``,  Metal4
+          ``scan_in``, ``scan_out``, ``test_mode``
+   =====  ==========================================================  ======
+
+Every west, north and south pin of the reduced revision keeps its base
+position, layer and shape. The east pins keep their y and their order and
+move to the new east edge. The table below is written by ``doc/pin_table.py``
+from the final DEF of run final-2 with the command::
+
+   python3 doc/pin_table.py build/flow/results/ihp-sg13g2/portofino/base/6_final.def \
+     --reduced-width 2733.12 > doc/pin_table.inc
+
+.. include:: pin_table.inc
+
+4.3 Supply pins and feed points
+-------------------------------
+
+``VDD`` and ``VSS`` are TopMetal1 straps 2.2 um wide that run north-south
+over the core height, every 75.6 um per net (``flow/pdn.tcl``). Below them
+the grid has Metal1 rails and Metal5 straps, and a Metal5 grid over each bank
+reaches its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. ``VDDARRAY!``
+is joined to ``VDD`` inside the block. The supply pins of the base revision
+are listed below. Those of the reduced revision are recomputed for its
+outline and stand in its abstract.
+
+.. table:: Supply pins of the base revision, run final-2
+
+   ====  ======  ===================  ===================================
+   Net   Straps  Centres x (um)       y (um)
+   ====  ======  ===================  ===================================
+   VDD   38      61.48 to 2858.68     11.12 to 1455.52
+   VSS   39      23.68 to 2896.48     11.12 to 1455.52, two straps
+                                      10.71 to 1455.93
+   ====  ======  ===================  ===================================
+
+The chip feeds the block from its own TopMetal2 straps, which run east-west.
+The block assumes one VDD and one VSS strap every 200 um, the first VDD strap
+at y = 50 um and the first VSS strap at y = 150 um from the block's origin.
+Each crossing of such a strap with a TopMetal1 pin of the same net is a feed
+point. ``flow/power_sources.py`` writes the feed points from the final DEF
+into the ``[power]`` table at the end of the sign-off configuration, and
+``make signoff`` fails when the table and the DEF disagree. The base revision
+(run final-2) has 304 feed points on VDD and 273 on VSS, and the reduced revision's follow
+from its own pins by the same rule. The static drop in Section 10 rests on
+these feed points. A chip grid of another pitch or offset was not analysed.
+
+4.4 Layers
+----------
+
+The block routes signals on Metal2 to Metal5. Metal1 is used inside the cells
+and for the supply rails, and the supply grid adds Metal5 and TopMetal1. The
+abstract obstructs Metal1 to TopMetal1 over the whole block, so the chip
+reaches each signal pin at the edge on its own layer and crosses the block
+on TopMetal2 only. TopMetal2 belongs to the chip, for its supply straps and
+any routes over the block. The sign-off of final-2 reports no signal wire on
+TopMetal1 or TopMetal2.
+
+5 Clocks
+========
+
+5.1 Clock entry and tree
+------------------------
+
+``clk`` enters at x = 19.20 um and ``bx_clk`` at x = 37.44 um, the two
+westmost pins of the south edge, on Metal4. ``flow/clock_tree.tcl`` builds
+the core clock tree by query of the placed design. A trunk of
+``sg13g2_buf_16`` at most 400 um apart, on double-width Metal4 and Metal5,
+climbs the west junction to one spine in each canyon. Each spine is a
+balanced split of three levels with eight taps. Every sink, the SRAM clock
+pins included, hangs on its nearest tap, and leaf trees with at most eight
+loads are built below the taps. The clock gates hang on twin buffers fed
+three trunk stages ahead of their tap. The bunch clock drives only the west
+junction and gets the flow's own tree.
+
+Insertion delay from ``clk`` to every sink is at most 3.0 ns, and skew over
+the flops and SRAM clock pins is at most 0.6 ns, at every corner. The
+project's clock report measures both on the sign-off's extracted parasitics,
+with the derate and input drive of the constraints, and Section 10 gives the
+results.
+
+5.2 Latency in the views
+------------------------
+
+The clock latency that the views of run final-2 carry is listed below, in ns.
+The model arcs are the rise arcs at zero input transition, and they grow with
+the transition as tabulated in the models. The port register figures come
+from the sign-off's clock check.
+
+.. table:: Clock latency of the base revision, run final-2
+
+   ===========================================  ==============  ==============  ==============
+   Figure                                       slow            typ             fast
+   ===========================================  ==============  ==============  ==============
+   ``clk``, model clock tree path               1.781 to 2.096  1.117 to 1.314  0.760 to 0.886
+   ``bx_clk``, model clock tree path            0.461 to 1.246  0.295 to 0.779  0.202 to 0.517
+   ``clk``, mean arrival at port registers      2.081           1.343           0.935
+   ``bx_clk``, mean arrival at port registers   1.232           0.799           0.554
+   ``clk``, skew over port registers            0.163           0.109           0.074
+   ``bx_clk``, skew over port registers         0.646           0.414           0.283
+   ===========================================  ==============  ==============  ==============
+
+The model arcs carry neither the derate nor an input driver, and the port
+register figures cover the port registers only, so the two do not compare
+directly.
+
+6 Port timing
+=============
+
+The port budgets are given in the Portofino-SF constraints, Section 3. Each
+counts from the mean clock arrival at the block's port registers
+(Section 5.2) and assumes a ``sg13g2_buf_4`` driving every input and 10 fF on
+every output. An input with a maximum delay of 11.0 ns may therefore settle
+at the pin up to 11.0 ns after that arrival. The minimum delay is 0.0 ns at
+every port, and in mode shift every port but the resets takes 10 ns.
+
+The slack left at the ports in run final-2 is listed below, in ns, read from
+the sign-off's timing reports. Setup slack is at the slow corner in mode
+func. Hold slack is given at each corner, and mode shift gives the same hold
+figures within 1 ps. For an input, hold slack is how much earlier than the
+clock arrival the pin may change. For an output, it is the hold time that the
+chip's receiving path may still ask for beyond its own delay.
+
+.. table:: Port slack of the base revision, run final-2
+
+   ====================================  ========  ==========  =========  ========  =========
+   Ports                                 Budget    Setup slow  Hold slow  Hold typ  Hold fast
+   ====================================  ========  ==========  =========  ========  =========
+   ``pix_data``, ``pix_valid``           11.0 in   +10.698     +0.965     +0.596    +0.377
+   ``str_data``, ``str_valid``           11.0 in   +10.316     +0.945     +0.588    +0.372
+   ``cfg_in_data``, ``cfg_in_valid``,    3.0 in    +1.299      +0.604     +0.342    +0.203
+   ``cfg_out_ready``
+   ``cfg_in_ready``, ``cfg_out_data``,   3.0 out   +2.914      +0.723     +0.411    +0.242
+   ``cfg_out_valid``
+   ``stub_ready``                        3.4 in    +0.738      +0.654     +0.376    +0.208
+   ``stub_data``, ``stub_valid``         3.4 out   +2.584      +0.501     +0.293    +0.180
+   ``scan_in``                           func in   +3.465      +0.321     +0.169    +0.076
+   ``scan_out``                          func out  +3.582      +0.551     +0.313    +0.185
+   ====================================  ========  ==========  =========  ========  =========
+
+The scan ports take a quarter of their chain's clock period in func (1.875 ns
+on ``clk``, 6.24 ns on ``bx_clk``). The reports list the worst path at each
+endpoint. Every output is an endpoint, so an output figure is exact. An
+input figure is the worst of the endpoints whose worst path starts at a port
+of the row. No hold path of ``pix_valid`` or ``str_valid`` is the worst at
+its endpoint, so their own hold slack was not read, and the setup figures of
+the two cluster rows come from them. ``scan_en`` and ``test_mode`` are
+constant in both modes and are not timed at the port. The reset pins are
+asynchronous, with a bound of 7.5 ns inside the block and no hold or removal
+check at the port.
+
+7 Resets
+========
+
+Both resets are active low, assert asynchronously and release through a
+synchronizer in their own domain. Their actions are listed in the
+Portofino-SF interface, Section 8.1. The rules for driving them are listed
+below.
+
+.. table:: Reset rules
+
+   ==============================  ===============================================
+   Item                            Rule
+   ==============================  ===============================================
+   length of ``rst_n`` low         at least 50 ns
+   length of ``bx_rst_n`` low      at least 50 ns
+   clocks during a reset           ``clk`` and ``bx_clk`` running
+   order and overlap               free
+   release of ``rst_n``            at any time
+   release of ``bx_rst_n``         at least 3 ns away from a rising edge of
+                                   ``bx_clk``
+   power-up, and after scan shift  both resets
+   ==============================  ===============================================
+
+The 50 ns cover two edges of ``bx_clk`` and six of ``clk``, which the reset
+synchronizers and the two-stage synchronizer that carries ``bx_rst_n`` into
+the core need, so both clocks must run while a reset is low. The release rule
+of ``bx_rst_n`` defines the first crossing (Portofino-SF interface,
+Section 3.1). It is not in the constraints, so the chip's own timing must
+hold it. After scan shift every register holds an arbitrary value, which is
+why both resets are needed before operation.
+
+After either reset the block is closed. It clears the pixel banks
+(256 core cycles, about 1.9 us), reopens through the handshake with the bunch
+side, and then sets STATUS bit 0. Cluster words sampled before that are
+discarded. ``cfg_in_ready`` rises in the cycle after the core reset
+synchronizer releases, so configuration need not wait for the bank clear.
+With ``test_mode`` high and ``scan_en`` low, both resets act and release
+without their synchronizers (Portofino-SF interface, Section 8.3).
+
+8 Scan
+======
+
+The block has eight scan chains, stitched by ``flow/scan_stitch.tcl`` after
+the first global placement. Chain *n* runs from ``scan_in[n]`` to
+``scan_out[n]``, holds the flops of one clock domain only and has no lockup
+latch. The chains are listed below. The reduced revision is laid out from
+the stitched netlist of the base revision and has the same chains.
+
+.. table:: Scan chains, run final-2
+
+   =====  ======  ==========  =====
+   Chain  Domain  Clock       Flops
+   =====  ======  ==========  =====
+   0      bunch   ``bx_clk``  1271
+   1      bunch   ``bx_clk``  1272
+   2      core    ``clk``     1289
+   3      core    ``clk``     1290
+   4      core    ``clk``     1289
+   5      core    ``clk``     1290
+   6      core    ``clk``     1289
+   7      core    ``clk``     1290
+   =====  ======  ==========  =====
+
+Shift is entered with ``test_mode`` and ``scan_en`` at 1 and both resets
+held high. Both clocks run at 25 MHz (40 ns) and need no phase relation,
+because no chain mixes domains. The clock gates are held open by
+``test_mode``. The constraints of shift are in
+``constraints/portofino_shift.sdc``, with 10 ns at every scan port.
+
+Every layout run writes ``scan_chains.txt`` beside its results. It holds a
+line ``chain N DOMAIN LENGTH`` for each chain, followed by its flops from
+``scan_in[N]`` to ``scan_out[N]``. The file of the base layout serves both
+revisions, and it is not part of the views. ``make scan-check`` shifts a
+pattern through every chain of the routed netlist (``tests/scan``), and it
+passed on the netlist of run final-2.
+
+9 SRAM settings
+===============
+
+The ten banks are instances of ``RM_IHPSG13_2P_256x32_c2_bm_bist`` in
+``rtl/bank.sv``, with port A writing and port B reading. Their tied pins are
+listed below.
+
+.. table:: Tied SRAM pins
+
+   ========================================  =====  ==================================
+   Pins                                      Tie    Effect
+   ========================================  =====  ==================================
+   ``A_DLY``, ``B_DLY``                      1      delay setting high on both ports
+   ``A_BIST_EN``, ``B_BIST_EN``              0      BIST off, functional ports in use
+   other ``A_BIST_*``, ``B_BIST_*``          0      BIST clock and inputs inactive
+   ``A_BM``                                  all 1  whole-word writes
+   ``A_REN``                                 0      port A never reads
+   ``B_WEN``, ``B_BM``, ``B_DIN``            0      port B never writes
+   ========================================  =====  ==================================
+
+The chip has no access to the BIST ports.
+
+10 Measured figures
+===================
+
+The main figures of each revision are listed below. Those of the base
+revision come from run final-2 (Routed layouts and sign-off, Section 4).
+
+.. table:: Measured figures
+
+   ================================  ========================  ======================
+   Figure                            Base, run final-2         Reduced
+   ================================  ========================  ======================
+   sign-off                          SIGNOFF PASS              see runs/README.rst
+   setup slack, func, slow           +0.475 ns                 see runs/README.rst
+   setup slack, shift, slow          +2.191 ns                 see runs/README.rst
+   hold slack, worst corner          +0.058 ns (fast)          see runs/README.rst
+   utilization, final                51.70%                    see runs/README.rst
+   static drop, VDD / VSS            0.15% / 0.10%             see runs/README.rst
+   insertion delay, slow / fast      2.348 ns / 1.048 ns       see runs/README.rst
+   clock skew, slow / fast           0.336 ns / 0.148 ns       see runs/README.rst
+   power, sign-off workload          79.8 mW                   see runs/README.rst
+   ================================  ========================  ======================
+
+11 Known limits
+===============
+
+The limits below are known and stay open.
+
+1. The block has 53,666 synthesized cells against the 32,000 first planned.
+   The miss stands in ``signoff/pending`` with a corrected plan of about
+   54,000 cells.
+2. The slow and fast parasitics are scaled copies of the nominal extraction
+   (Section 3.2), not extractions at those corners.
+3. The bunch clock tree is the flow's own. Its skew is judged only by the
+   sign-off's clock checks, and the skew over its port registers at the slow
+   corner (Section 5.2) uses most of the 0.7485 ns that the sign-off allows.
+4. Scan capture (``test_mode`` 1, ``scan_en`` 0) has no constraints and was
+   not timed. No test patterns were generated, the banks are outside the
+   chains, and the chain file is not part of the views.
+5. The hold slack of ``pix_valid`` and ``str_valid`` at the port was not
+   read (Section 6).
+6. The static drop holds for the chip strap pitch of Section 4.3 only.
+7. One mutant of each sign-off draw survives (a one-cycle delay of a stale
+   word clear, and a register without reset that is equivalent at the
+   ports), as the Sign-off report excerpts, Section 1, record.
+8. The clock latency and port slack of Sections 5 and 6 are those of the
+   base revision. The reduced revision's own stand in its views and its run
+   record.
