@@ -14,7 +14,7 @@ export PDK_ROOT FLOW_HOME
 
 .PHONY: all test ci bench mutants model place scan-inserted placed-checks early check-floorplan \
         check-floorplan-bad check-final picture picture-final equiv-placed final clock-check utilization-check \
-        utilization-check-bad power-sources signoff signoff-base clean FORCE
+        utilization-check-bad power-sources signoff signoff-base path-report clean FORCE
 
 all: place
 
@@ -105,6 +105,21 @@ clock-check: $(FINAL_DEF)
 	    $(FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_$${corner}_$$mode \
 	      CLOCK_LAYOUT=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
 	      CLOCK_SPEF=$$spef || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# Worst paths at each corner and mode on the sign-off's extracted parasitics
+PATHS_SPEF_DIR ?= build/signoff/portofino/parasitics
+
+path-report: $(FINAL_DEF)
+	status=0; \
+	for corner in slow typ fast; do \
+	  spef=$$(ls $(CURDIR)/$(PATHS_SPEF_DIR)/$${corner}_*.spef) || exit 2; \
+	  for mode in func shift; do \
+	    $(FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/path_report.tcl RUN_LOG_NAME_STEM=paths_$${corner}_$$mode \
+	      PATHS_LAYOUT=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb PATHS_CORNER=$$corner PATHS_MODE=$$mode \
+	      PATHS_SPEF=$$spef || status=1; \
 	  done; \
 	done; \
 	exit $$status

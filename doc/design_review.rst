@@ -39,10 +39,17 @@ that covers it. Runs of the testbench are named by their ``+test`` plusarg.
        141% occupancy.                                 40 um at macro ends.                        floorplan check in CI
    7   Four macro rows and two 370 um        minor     The canyon height is derived from the       floorplan script
        canyons leave 15 um in the centre.              core height.
-   8   SRAM input hold is 1.16 ns slow, not  minor     Hold budget of 1.16 ns slow, delay cells    hold after the clock tree
-       1.03 ns, on 520 pins.                           in the canyons.                             (not yet run)
-   9   The westmost north-row register lies  minor     2.5 mm and about 4.0 ns planned for the     placed timing of the
-       2.0 to 2.5 mm from the lanes.                   crossbar, repeaters in the growth budget.   crossbar paths
+   8   SRAM input hold is 1.16 ns slow, not  minor     Hold budget of 1.16 ns slow, delay cells    hold into the SRAM inputs on
+       1.03 ns, on 520 pins.                           in the canyons.                             the routed final-2 layout,
+                                                                                                   +0.171, +0.143 and +0.059 ns
+                                                                                                   slow, typical and fast
+                                                                                                   (Routed layouts and sign-off,
+                                                                                                   Section 4)
+   9   The westmost north-row register lies  minor     2.5 mm and about 4.0 ns planned for the     routed crossbar paths at the
+       2.0 to 2.5 mm from the lanes.                   crossbar, repeaters in the growth budget.   slow corner, +2.609 ns worst,
+                                                                                                   +2.612 and +3.150 ns from the
+                                                                                                   westmost banks (Routed layouts
+                                                                                                   and sign-off, Section 6.4)
    10  Six random pixels share a column in   minor     Lower slot kept, collision counted apart    ``collision``, ``workload``
        1.55% of crossings.                             from losses, workload avoids the case.
    ==  ====================================  ========  ==========================================  ==============================

@@ -43,8 +43,8 @@ The records below give the reasons.
    ``framer_throughput.rst``        frame buffers offered again once their header left
    ``placement.rst``                placed timing, floorplan figures and the next fixes
    ``signoff_excerpts.rst``         bench, mutants and early sign-off lines
-   ``clock_tree.rst``               own trunk and spines against the stock tree
-   ``full_signoff.rst``             routed layouts, whole sign-off, make signoff
+   ``clock_tree.rst``               own trunk and spines, the sign-off's skew figure
+   ``full_signoff.rst``             routed layouts, whole sign-off, worst paths
    ===============================  ==================================================
 
 ``placed.png`` is the placed layout of run place-2 and ``routed.png`` the

@@ -88,10 +88,77 @@ parasitics, at all three corners and in both modes; the modes give the same
 arrivals. The latest sinks are now the register inputs of bank 4, behind
 the one trunk split that remains on its tap.
 
-4 Open
+4 Skew figure of the sign-off
+=============================
+
+The sign-off gives ``clock_skew_ns`` 0.811 ns for the final-2 layout
+(``report.json`` of the ``--record`` run on the checkout of commit 1498554,
+same layout), while ``flow/clock_report.tcl`` gives 0.336 ns over the flops
+and SRAM clock pins of ``clk`` at the slow corner. The figure comes from the
+sign-off's ``clocks`` check. Each timing session (``timing/MODE/CORNER``,
+script ``sta.tcl``) writes one ``sink`` row per register clock pin and clock
+into ``sta.tsv``, with the arrival midway between early and late and without
+macro clock pins and clock gates. The check takes the spread of each clock
+in each session and reports the largest, without naming the clock::
+
+   "clock_skew_ns": 0.81095,
+
+The largest spread is that of ``bx_clk`` at the slow corner, in both modes,
+between these two rows of ``timing/func/slow_1p08V_125C/sta.tsv``::
+
+   sink  bx_clk  u_bunch.sample_str[123]$_DFF_PP0_/CLK      0.585767
+   sink  bx_clk  u_str_fifo.g_word[7].word[80]$_DFF_P_/CLK  1.396717
+
+The spreads of the ``sink`` rows by clock are listed below. They are the
+same in func and shift.
+
+.. table:: Sink spread in the sign-off's timing sessions (ns)
+
+   ==========  ======  ======  ========  ======
+   Clock       Sinks   slow    typical   fast
+   ==========  ======  ======  ========  ======
+   ``clk``     7,737   0.320   0.208     0.141
+   ``bx_clk``  2,543   0.811   0.514     0.352
+   ==========  ======  ======  ========  ======
+
+No two sinks of ``clk`` are more than 0.320 ns apart, within the 0.6 ns of
+the specification, whose skew limit covers the core clock's sinks. The
+earliest ``clk`` sink is ``u_writer.wr_data[160]`` (1.917 ns) and the latest
+``g_bank[4].u_bank.a_addr[7]`` (2.236 ns). The project's report finds the
+same two flops but takes their late arrival, which carries the 5% derate
+(2.012 and 2.348 ns), and so gives 0.336 ns. The SRAM clock pins arrive
+inside that range (2.037 to 2.316 ns late).
+
+The bunch clock has two groups of sinks. The 2,224 FIFO word registers
+(``u_pix_fifo`` and ``u_str_fifo``, ``g_word``) sit behind the clock gate
+of their word (``g_word[n].u_gate``, ``sg13g2_slgcp_1``) and the stock
+tree's four stages below it, and see the clock at 1.264 to 1.397 ns. The
+other 319 bunch flops (input samples, crossing counter, synchronizers and
+write pointers) hang on the stock tree's leaves at 0.586 to 0.603 ns. The
+stock tree does not feed the gates ahead of the ungated flops, as the core
+clock's tree does. This was read from the clock path of a hold check into
+``u_str_fifo.g_word[7].word[80]``, in a session set up like
+``flow/path_report.tcl`` on the same layout and the sign-off's slow SPEF.
+
+The spread fails no check, but it uses margin in two places. The sign-off's
+port skew item for ``bx_clk`` measures the input sample registers against
+the mean arrival, which the word registers set::
+
+   port_skew/func/slow_1p08V_125C/bx_clk  0.64585 ns (at most 0.7485),
+   u_bunch.sample_str[123]$_DFF_PP0_/CLK at 0.5858, mean 1.232;
+   0 of 259 port registers over
+
+Hold into the word registers is also the worst outside the SRAM inputs at
+the fast corner, +0.076 ns from ``scan_in[1]`` and +0.078 ns from
+``u_bunch.sample_pix[99]`` (``full_signoff.rst``, Section 6.3), held by
+delay cells. Feeding the FIFO clock gates ahead of the other bunch flops
+would remove most of the spread. It was not tried.
+
+5 Open
 ======
 
 Trunk nets on which the tree builder hangs more than eight loads are split
 after the tree (``flow/post_cts.tcl``), which adds a stage on two register
 taps in each run. The bunch clock gets the stock tree, and its skew is
 judged only by the sign-off's clock checks, not by the project's report.
+Its FIFO word registers come about 0.7 ns after its other flops (Section 4).
