@@ -12,4 +12,5 @@ read_def $::env(IMAGE_DEF)
 save_image -width 1600 \
   -display_option {Nets/Signal false} \
   -display_option {Layers/Metal1 false} \
+  -display_option {{Shape Types/Pins} false} \
   $::env(IMAGE_FILE)

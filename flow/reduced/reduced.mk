@@ -21,7 +21,7 @@ STAMP_reduced := $(SCAN_INSERTED) $(REDUCED_CONFIG) flow/config.mk constraints/p
 
 .PHONY: reduced-floorplan reduced-place reduced-final reduced-pins reduced-pins-floorplan reduced-pins-bad \
         reduced-utilization reduced-clock-check reduced-power-sources reduced-check-floorplan \
-        reduced-check-final reduced-signoff reduced-ci
+        reduced-check-final reduced-signoff reduced-ci reduced-picture
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -154,3 +154,13 @@ reduced-signoff: $(REDUCED_FINAL_DEF) $(REDUCED_NETLIST)
 
 # The part that CI runs: the reduced floorplan from the base scan netlist
 reduced-ci: reduced-pins-floorplan reduced-pins-bad
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+reduced-picture: $(REDUCED_FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen $(REDUCED_FLOW) run OPENROAD_EXE=$$(command -v openroad) \
+	  RUN_SCRIPT=$(CURDIR)/flow/placed_image.tcl RUN_LOG_NAME_STEM=routed_image \
+	  IMAGE_DEF=$(CURDIR)/$(REDUCED_FINAL_DEF) IMAGE_FILE=$(CURDIR)/$(REDUCED_WORK)/routed.png
+	convert $(REDUCED_WORK)/routed.png -resize 800x -colors 64 $(REDUCED_WORK)/routed_small.png
