@@ -21,7 +21,7 @@ STAMP_reduced := $(SCAN_INSERTED) $(REDUCED_CONFIG) flow/config.mk constraints/p
 
 .PHONY: reduced-floorplan reduced-place reduced-final reduced-pins reduced-pins-floorplan reduced-pins-bad \
         reduced-utilization reduced-clock-check reduced-power-sources reduced-check-floorplan \
-        reduced-check-final reduced-signoff reduced-ci reduced-picture
+        reduced-check-final reduced-signoff reduced-ci reduced-picture junction-density
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -164,3 +164,11 @@ reduced-picture: $(REDUCED_FINAL_DEF)
 	  RUN_SCRIPT=$(CURDIR)/flow/placed_image.tcl RUN_LOG_NAME_STEM=routed_image \
 	  IMAGE_DEF=$(CURDIR)/$(REDUCED_FINAL_DEF) IMAGE_FILE=$(CURDIR)/$(REDUCED_WORK)/routed.png
 	convert $(REDUCED_WORK)/routed.png -resize 800x -colors 64 $(REDUCED_WORK)/routed_small.png
+
+# Cell density of the junctions, base against reduced, placed and final
+junction-density: $(FINAL_DEF) $(REDUCED_FINAL_DEF)
+	for layout in $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/6_final.odb \
+	              $(REDUCED_RESULTS)/3_place.odb $(REDUCED_RESULTS)/6_final.odb; do \
+	  $(REDUCED_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/junction_density.tcl RUN_LOG_NAME_STEM=junction_density \
+	    DENSITY_LAYOUT=$(CURDIR)/$$layout || exit 1; \
+	done
