@@ -36,6 +36,14 @@ export POST_FLOORPLAN_TCL =
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 
 # ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# The netlist is frozen: repair may size, buffer and clone, but must not
+# rebuild cones of logic, which pin swapping also turns on.
+export SKIP_PIN_SWAP = 1
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
