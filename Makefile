@@ -8,6 +8,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 NUM_CORES    ?= 8
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 CONFIG       := signoff/portofino.toml
 
 export PDK_ROOT FLOW_HOME
@@ -22,6 +23,7 @@ include tools/tools.mk
 include flow/scan.mk
 include tests/reset/reset.mk
 include flow/views.mk
+include tests/mutants/mutants.mk
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -157,7 +159,7 @@ signoff:
 signoff-base: $(FINAL_DEF)
 	status=0; \
 	$(MAKE) power-sources || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) scan-check $(FINAL_CHECKS) || status=1; \
 	$(MAKE) reset-check $(FINAL_CHECKS) || status=1; \
 	$(MAKE) utilization-check || status=1; \
@@ -230,8 +232,8 @@ model:
 
 test: ci
 
-ci: mutants synth place placed-checks equiv-placed scan-check scan-check-bad reset-check reset-check-bad \
-    reduced-ci
+ci: mutants mutant-proof mutant-proof-bad synth place placed-checks equiv-placed scan-check scan-check-bad \
+    reset-check reset-check-bad reduced-ci
 
 clean:
 	rm -rf build/syn build/flow build/reduced build/views build/stamp build/signoff

@@ -6,6 +6,7 @@ REDUCED_CONFIG  := flow/reduced/config.mk
 REDUCED_WORK    := build/reduced
 REDUCED_RESULTS := $(REDUCED_WORK)/results/ihp-sg13g2/portofino/reduced
 REDUCED_SIGNOFF := signoff/portofino_reduced.toml
+REDUCED_SIGNOFF_ARGS ?=
 REDUCED_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                    DESIGN_CONFIG=$(CURDIR)/$(REDUCED_CONFIG) NUM_CORES=$(NUM_CORES)
 REDUCED_LOG     := $(REDUCED_WORK)/flow.log
@@ -143,7 +144,7 @@ REDUCED_CHECKS := SCAN_WORK=$(REDUCED_WORK) SCAN_RESULTS=$(REDUCED_RESULTS) SCAN
 reduced-signoff: $(REDUCED_FINAL_DEF) $(REDUCED_NETLIST)
 	status=0; \
 	$(MAKE) reduced-power-sources || status=1; \
-	$(SIGNOFF) run $(REDUCED_SIGNOFF) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(REDUCED_SIGNOFF) -j $(SIGNOFF_JOBS) $(REDUCED_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) reduced-pins || status=1; \
 	$(MAKE) scan-check $(REDUCED_CHECKS) || status=1; \
 	$(MAKE) reset-check $(REDUCED_CHECKS) || status=1; \
