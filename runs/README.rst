@@ -30,6 +30,8 @@ stage did not produce the figure.
    final-1      6e8cf54    routed, sign-off         +0.496    0.000     +0.057  0          0      53,666       1,184,729
    cts-2        72dcf32    gate feed, routed        +0.475    0.000     +0.058  0          -      53,666       1,193,120
    final-2      426797f    clean make signoff       +0.475    0.000     +0.058  0          0      53,666       1,193,120
+   red-1        9ff124a    reduced, routed          -         -         -       0          -      53,666       -
+   red-2        2f1a63b    reduced, no remap        +0.549    0.000     +0.028  0          0      53,666       1,179,556
    ===========  =========  =======================  ========  ========  ======  =========  =====  ===========  ==================
 
 The records below give the reasons.
@@ -45,6 +47,7 @@ The records below give the reasons.
    ``signoff_excerpts.rst``         bench, mutants and early sign-off lines
    ``clock_tree.rst``               own trunk and spines, the sign-off's skew figure
    ``full_signoff.rst``             routed layouts, whole sign-off, worst paths
+   ``reduced.rst``                  reduced outline: junction density, frozen logic
    ===============================  ==================================================
 
 ``placed.png`` is the placed layout of run place-2 and ``routed.png`` the
