@@ -427,23 +427,30 @@ The chip has no access to the BIST ports.
 ===================
 
 The main figures of each revision are listed below. Those of the base
-revision come from run final-2 (Routed layouts and sign-off, Section 4).
+revision come from run final-2 (Routed layouts and sign-off, Section 4), and
+those of the reduced revision from run red-2 (Reduced-outline revision,
+Section 5).
 
 .. table:: Measured figures
 
-   ================================  ========================  ======================
-   Figure                            Base, run final-2         Reduced
-   ================================  ========================  ======================
-   sign-off                          SIGNOFF PASS              see runs/README.rst
-   setup slack, func, slow           +0.475 ns                 see runs/README.rst
-   setup slack, shift, slow          +2.191 ns                 see runs/README.rst
-   hold slack, worst corner          +0.058 ns (fast)          see runs/README.rst
-   utilization, final                51.70%                    see runs/README.rst
-   static drop, VDD / VSS            0.15% / 0.10%             see runs/README.rst
-   insertion delay, slow / fast      2.348 ns / 1.048 ns       see runs/README.rst
-   clock skew, slow / fast           0.336 ns / 0.148 ns       see runs/README.rst
-   power, sign-off workload          79.8 mW                   see runs/README.rst
-   ================================  ========================  ======================
+   ================================  ========================  ========================
+   Figure                            Base, run final-2         Reduced, run red-2
+   ================================  ========================  ========================
+   sign-off                          SIGNOFF PASS              all checks passed but
+                                                               the first record
+   setup slack, func, slow           +0.475 ns                 +0.549 ns
+   setup slack, shift, slow          +2.191 ns                 +2.393 ns
+   hold slack, worst corner          +0.058 ns (fast)          +0.028 ns (fast)
+   utilization, final                51.70%                    54.68%
+   static drop, VDD / VSS            0.15% / 0.10%             0.16% / 0.11%
+   insertion delay, slow / fast      2.348 ns / 1.048 ns       2.332 ns / 1.050 ns
+   clock skew, slow / fast           0.336 ns / 0.148 ns       0.396 ns / 0.178 ns
+   power, sign-off workload          79.8 mW                   78.3 mW
+   ================================  ========================  ========================
+
+The reduced revision's worst hold path at the fast corner starts at the
+port ``scan_in[4]`` (+0.028 ns into a scan input of ``g_bank[8]``), so its
+hold margin at that port is smaller than the base's.
 
 11 Known limits
 ===============
