@@ -32,6 +32,8 @@ stage did not produce the figure.
    final-2      426797f    clean make signoff       +0.475    0.000     +0.058  0          0      53,666       1,193,120
    red-1        9ff124a    reduced, routed          -         -         -       0          -      53,666       -
    red-2        2f1a63b    reduced, no remap        +0.549    0.000     +0.028  0          0      53,666       1,179,556
+   release-1    deacab2    make signoff, base       +0.475    0.000     +0.058  0          0      53,666       1,193,120
+   release-1    deacab2    make signoff, reduced    +0.549    0.000     +0.028  0          0      53,666       1,179,556
    ===========  =========  =======================  ========  ========  ======  =========  =====  ===========  ==================
 
 The records below give the reasons.
@@ -56,3 +58,20 @@ placement of place-2 through the plan's clock tree and global route; its hold
 figure is the worse of the two corners. Run final-2 is ``make signoff`` on a
 clean checkout, from synthesis to the GDS and every check; its layout is
 identical to that of cts-2 (same database hashes at every stage).
+
+Run release-1 is ``make signoff REDUCED_SIGNOFF_ARGS=--record`` on a clean
+checkout of commit deacab2 with an empty build folder, in 97 minutes on
+eight cores. It built the base revision from synthesis and the reduced
+revision from the base's scan-inserted netlist, ran both sign-offs and every
+project check on both, and built and checked both view sets, and exited 0::
+
+   SIGNOFF PASS portofino: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS portofino_reduced: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Its base DEF is identical to that of final-2 and its reduced DEF to that of
+red-2 (same hashes), and the start netlist had the hash of red-2. The
+reduced sign-off wrote the revision's first row of ``runs/signoff.csv``
+(``record`` is therefore not applicable there); the base row of final-2 was
+compared and passed. ``routed_reduced.png`` is the reduced layout of red-2
+(``make reduced-picture``), the same as that of release-1. The release
+verdicts (``signoff run --release``) are in ``reduced.rst``, Section 6.

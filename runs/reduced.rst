@@ -160,5 +160,30 @@ check, floorplan check (floorplan, placed and final), scan shift through
 all eight chains and the three reset sequences on the routed netlist, and the
 clock report at every corner and mode.
 
-The ``record`` row is written by the reduced sign-off of the release run
-(``make signoff REDUCED_SIGNOFF_ARGS=--record``).
+6 Release
+=========
+
+Run release-1 (``make signoff REDUCED_SIGNOFF_ARGS=--record`` on a clean
+checkout of commit deacab2, 97 minutes) rebuilt the reduced layout from the
+base's scan-inserted netlist with the same start hash, and its DEF equals
+that of red-2. Its reduced sign-off wrote the revision's record row::
+
+   SIGNOFF PASS portofino_reduced: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Every project check on the reduced layout passed in the same run: the feed
+points (540), the pin check, scan shift through eight chains and the three
+reset sequences on the routed netlist, utilization at each stage (52.14%,
+52.91%, 54.49%, 54.68%, 54.68% final), the clock report at every corner and
+mode, the floorplan check, and the views check with its bad inputs.
+
+With that row committed (commit d18d81e), ``signoff run --release`` ran on
+both configurations in the same checkout, on eight cores::
+
+   SIGNOFF PASS portofino: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS portofino_reduced: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The release runs took 29 and 30 minutes. Their DRC ran 590 rules and left
+out the kit's extra rules, which the release bars skip for a block of over
+10,000 cells; the ordinary runs of release-1 ran all 862 and passed. No run
+checked layer density. The lock item is not applicable in a checkout outside
+the project's own folder; ``signoff lock`` there passed.
