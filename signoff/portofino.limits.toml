@@ -91,3 +91,11 @@ max    = 0
 [[goal]]
 figure = "die_area_um2"              # outline at 49% starting utilization, fixed at RTL freeze
 max    = 4270000
+
+[[goal]]
+figure = "synth_cells"               # area recovery: 14% under the 53,666 cells of release 1.0
+max    = 46000
+
+[[goal]]
+figure = "cell_area_um2"             # area recovery: standard cells of the final layout, 6% under 1,193,120 um2
+max    = 1120000
