@@ -74,3 +74,37 @@ equiv: $(EQUIV_NETLIST)
 	    -e "s#@THREADS@#$(SYN_THREADS)#" \
 	    tools/eqcheck/portofino.yaml.in > $(EQUIV_DIR)/portofino.yaml
 	cd "$$(readlink -f $(SYN_DIR))" && eqcheck --config equiv/portofino.yaml
+
+# ---------------------------------------------------------------------------
+# Units alone, for the area record
+# ---------------------------------------------------------------------------
+
+# Each unit is synthesized alone at the slow corner with the block's cell
+# list and register policy. UNITS pairs a module with its LANES value, or -
+# for a module without the parameter.
+UNITS       ?= framer:$(LANES) pixel_writer:- strip_window:$(LANES) align_xbar:$(LANES) \
+               match_lane:- cluster_fifo:- config_link:- bunch_input:- bank:- core_control:-
+UNITS_DIR   ?= build/units
+UNIT_TOOL   := gatesyn tools/unit_synth.tcl
+LIBERTY_STD := $(STD_LIB)
+
+.PHONY: units
+
+units:
+	rm -rf $(UNITS_DIR)
+	mkdir -p $(UNITS_DIR)
+	for unit in $(UNITS); do \
+	  name=$${unit%%:*}; lanes=$${unit##*:}; \
+	  $(UNIT_TOOL) $(UNITS_DIR)/$$name $$name $$lanes $(SYN_THREADS) $(RTL_FILES) \
+	    > $(UNITS_DIR)/$$name.log 2>&1 || { tail -20 $(UNITS_DIR)/$$name.log; exit 1; }; \
+	done
+	{ head -1 $(UNITS_DIR)/framer/summary.txt; \
+	  for unit in $(UNITS); do tail -1 $(UNITS_DIR)/$${unit%%:*}/summary.txt; done; } \
+	  > $(UNITS_DIR)/summary.txt
+	python3 flow/cone_area.py $(UNITS_DIR)/framer/framer.v $(LIBERTY_STD) \
+	  'place rows=row_stub' 'place clock gates=u_gate' 'port and skid=^(stub_data|skid_|out_)' \
+	  'pick stage=^pick_' 'send mask=^send_mask' > $(UNITS_DIR)/framer_cones.txt
+	python3 flow/cone_area.py $(UNITS_DIR)/pixel_writer/pixel_writer.v $(LIBERTY_STD) \
+	  'port A registers=^(wr_|write_last|closed_seq)' 'written-word lists=^list_' \
+	  'decode stage=^decode_' 'write stage=^sched_' > $(UNITS_DIR)/pixel_writer_cones.txt
+	cat $(UNITS_DIR)/summary.txt
