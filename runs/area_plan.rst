@@ -1,0 +1,118 @@
+.. ===========================================================================
+.. area_plan.rst  Area recovery: unit figures, plan and attempts
+.. ===========================================================================
+
+==============================
+Area recovery, release 1.1
+==============================
+
+1 Units of release 1.0
+======================
+
+Release 1.0 (commit a972c29) holds 53,666 synthesized cells and 1,193,120 um2
+of standard cells in the final base layout. The goals of release 1.1 are at
+most 46,000 synthesized cells and 1,120,000 um2 of standard cells, at the same
+function, clocks, ports and pins.
+
+Each unit was synthesized alone at LANES=2 with the block's libraries, cell
+list and register policy, and its clocks only (``make units``, synthesis
+script ``tools/unit_synth.tcl``, on the RTL of commit a972c29 copied to a
+build folder). The table gives the figures of that run. Area is the
+synthesized standard-cell area, and registers are flops of the RTL.
+
+.. table:: Units of release 1.0, synthesized alone
+
+   ================  ======  =======  =========  ===========  ============  ==================
+   Unit              Cells   Buffers  Registers  Clock gates  Area (um2)    Register area (um2)
+   ================  ======  =======  =========  ===========  ============  ==================
+   framer            18,088  2,532    3,164      128          288,653       155,001
+   pixel_writer      11,912  925      1,431      0            166,136       70,108
+   strip_window      11,309  551      1,358      0            156,481       66,527
+   align_xbar        2,519   335      516        0            45,440        25,278
+   cluster_fifo x2   2,128   173      1,144      8            66,328        56,050
+   config_link       1,309   34       278        0            22,947        13,619
+   bunch_input       618     47       287        0            17,066        14,060
+   match_lane x2     377     15       100        0            7,489         4,899
+   bank x10          159     9        83         0            4,687         4,066
+   core_control      15      0        8          0            454           392
+   ================  ======  =======  =========  ===========  ============  ==================
+
+With two FIFOs, two lanes and ten banks, the units add up to 52,370 cells.
+The flat block has 1,296 more, mostly buffers between units.
+
+2 What the two largest units hold
+=================================
+
+``flow/cone_area.py`` follows every gate of a unit's netlist forward to the
+registers and outputs that it feeds, and shares its area among them. The
+framer's cells of release 1.0 fall into the groups below (``make units``,
+``build/units/framer_cones.txt``).
+
+.. table:: Framer of release 1.0 by function
+
+   =============================================  ======  ==========
+   Group                                          Cells   Area (um2)
+   =============================================  ======  ==========
+   place storage, 2 x 64 places of 21 bits        2,688   131,682
+   place writes (lane select, data fan-out)       7,296   60,348
+   read selection, port and skid registers        5,481   57,213
+   place search (send mask, pick stage)           934     12,142
+   place valid bits and their upkeep              667     10,384
+   clock gates of the places and their enables    387     5,996
+   counters, buffer states, row flags             635     10,888
+   =============================================  ======  ==========
+
+Each stored bit was written through an AND-OR gate and an inverter, and the
+buffers of the framer (2,532) drive the lane results into all 128 places
+(798 of them) and the read selects.
+
+The pixel writer of release 1.0 falls into the groups below.
+
+.. table:: Pixel writer of release 1.0 by function
+
+   =============================================  ======  ==========
+   Group                                          Cells   Area (um2)
+   =============================================  ======  ==========
+   word and address selection for port A          4,820   45,959
+   written-word lists, 8 slots x 8 entries        640     31,353
+   port A registers (10 banks)                    415     20,330
+   list upkeep (write, clear)                     2,347   20,174
+   write stage (ranks, steps)                     1,424   19,629
+   decode stage (collisions, leaders)             1,406   19,259
+   clear sequence, crossing and collision counts  860     9,433
+   =============================================  ======  ==========
+
+Of the writer's selection logic, the stale-word search takes the larger part:
+two lists of 8 entries are matched against every bank, with a priority pick
+of 16 per bank.
+
+3 Plan
+======
+
+The changes below were planned from these figures, largest saving first. The
+savings are estimates from the unit figures; the attempts in Section 4 give
+the measured ones.
+
+.. table:: Area plan
+
+   ===  ==================================  ============  ==============  ===========================================
+   Row  Change                              Unit          Expected        Risk
+   ===  ==================================  ============  ==============  ===========================================
+   A1   place rows hold the stub inverted,  framer        -2,700 cells,   none to the protocols; the AND-OR gate
+        so the lane select drives the                     -14,600 um2     drives the flops directly
+        flops without an inverter
+   A2   tie cells shared by neighbouring    layout        -2,900 cells    tie nets within the kit's 0.3 pF
+        loads in the layout                               in the layout,
+                                                          -20,000 um2
+   A3   placement keeps no buffers that     layout        up to           setup slack after the tree and global
+        later repair would not need                       -60,000 um2     route
+   A4   reads select the crossing row,      framer        -1,000 cells    none to the protocols; select buffers fewer
+        then the slot (two-level read)
+   A5   staged clusters kept in slot        strip_window  -1,000 cells    the refill path of the window
+        order, not packed
+   A6   bit 0 of each written byte not      pixel_writer  -40 cells,     none; the bit is 0 in every written word
+        registered                                        -2,000 um2
+   ===  ==================================  ============  ==============  ===========================================
+
+No storage that the specification sizes is cut, and no synthesis setting is
+changed: every saving comes from the RTL or the layout.
