@@ -110,7 +110,7 @@ the measured ones.
         then the slot (two-level read)
    A5   staged clusters kept in slot        strip_window  -1,000 cells    the refill path of the window
         order, not packed
-   A6   bit 0 of each written byte not      pixel_writer  -40 cells,     none; the bit is 0 in every written word
+   A6   bit 0 of each written byte not      pixel_writer  -40 cells,      none; the bit is 0 in every written word
         registered                                        -2,000 um2
    ===  ==================================  ============  ==============  ===========================================
 
