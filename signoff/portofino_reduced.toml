@@ -100,10 +100,6 @@ reason = "the eight scan chains are stitched after the first global placement, a
 # The chip feeds the block's TopMetal1 pins from its TopMetal2 straps, one
 # VDD and one VSS strap every 200 um (make power-sources writes the list).
 
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-
 # The chip's straps keep their pitch over the reduced outline: one VDD and
 # one VSS strap every 200 um (make reduced-power-sources writes the list).
 [power]
