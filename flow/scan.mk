@@ -14,7 +14,8 @@ SCAN_LAYOUT  ?= 3_place.odb
 SCAN_NETLIST ?= $(SCAN_WORK)/stitched.v
 SCAN_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SCAN_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                DESIGN_CONFIG=$(SCAN_PROJECT)/flow/config.mk WORK_HOME=$(abspath $(SCAN_WORK))
+                DESIGN_CONFIG=$(SCAN_PROJECT)/flow/config.mk WORK_HOME=$(abspath $(SCAN_WORK)) \
+                NUM_CORES=$(NUM_CORES)
 
 SCAN_SHIFT = python3 $(SCAN_DIR)/scan_shift --chains $(SCAN_CHAINS) \
              --liberty $(SCAN_LIBERTY) --simulator '$(SCAN_SIMULATOR)'
