@@ -15,7 +15,8 @@ export PDK_ROOT FLOW_HOME
 
 .PHONY: all test ci bench mutants model place scan-inserted placed-checks early check-floorplan \
         check-floorplan-bad check-final picture picture-final equiv-placed final clock-check utilization-check \
-        utilization-check-bad power-sources signoff signoff-base path-report clean FORCE
+        utilization-check-bad power-sources signoff signoff-base path-report pins-release pins-release-placed \
+        pins-release-bad clean FORCE
 
 all: place
 
@@ -49,6 +50,9 @@ STAMP_place := $(SYN_DIR)/portofino.v flow/config.mk constraints/portofino.sdc t
 # Layout through placement
 # ---------------------------------------------------------------------------
 
+# Every call of the layout tool goes through a make of the flow that is given
+# NUM_CORES (FLOW here, REDUCED_FLOW, VIEWS_FLOW and SCAN_FLOW), which the
+# flow passes on as laypnr -threads. Without it the flow would take nproc.
 FLOW_RESULTS := build/flow/results/ihp-sg13g2/portofino/base
 FLOW         := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(NUM_CORES)
@@ -165,6 +169,7 @@ signoff-base: $(FINAL_DEF)
 	$(MAKE) utilization-check || status=1; \
 	$(MAKE) clock-check || status=1; \
 	$(MAKE) check-final || status=1; \
+	$(MAKE) pins-release || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -205,6 +210,32 @@ picture-final: $(FINAL_DEF)
 
 placed-checks: check-floorplan check-floorplan-bad early
 
+# ---------------------------------------------------------------------------
+# Pins of release 1.0
+# ---------------------------------------------------------------------------
+
+# Each revision keeps the ports and every pin's layer, shape and place of
+# release 1.0, as listed in its committed table (written by release_pins.py
+# from the release's final DEF). Pins are fixed with the floorplan, so CI
+# checks the placed DEF, and sign-off the final one.
+PINS_RELEASE_BASE := flow/pins/release_1_0_base.csv
+PINS_TABLE_CHECK  := python3 flow/check_pins.py --table
+
+pins-release: $(FINAL_DEF)
+	$(PINS_TABLE_CHECK) $(PINS_RELEASE_BASE) $(FINAL_DEF)
+
+pins-release-placed: $(PLACED_DEF)
+	$(PINS_TABLE_CHECK) $(PINS_RELEASE_BASE) $(PLACED_DEF)
+
+# The check must refuse a copy with stub_valid moved by one track, with exit
+# 1 and a line that names the pin and its new y.
+pins-release-bad: $(PLACED_DEF)
+	mkdir -p build/flow/bad
+	python3 flow/break_pins.py $(PLACED_DEF) build/flow/bad/pin_moved.def --move stub_valid
+	$(PINS_TABLE_CHECK) $(PINS_RELEASE_BASE) build/flow/bad/pin_moved.def | tee build/flow/bad/pin_moved.log; \
+	  status=$${PIPESTATUS[0]}; echo "exit $$status, 1 expected"; test $$status -eq 1
+	grep "^FAIL stub_valid port 0 shape 0: y " build/flow/bad/pin_moved.log
+
 # The last netlist of the placement flow, compared with the RTL.
 build/flow/placed.v: $(PLACED_DEF)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist \
@@ -232,8 +263,8 @@ model:
 
 test: ci
 
-ci: mutants mutant-proof mutant-proof-bad synth place placed-checks equiv-placed scan-check scan-check-bad \
-    reset-check reset-check-bad reduced-ci
+ci: mutants mutant-proof mutant-proof-bad synth place placed-checks pins-release-placed pins-release-bad \
+    equiv-placed scan-check scan-check-bad reset-check reset-check-bad reduced-ci
 
 clean:
 	rm -rf build/syn build/flow build/reduced build/views build/stamp build/signoff

@@ -1,19 +1,27 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_pins.py  Reduced outline and pins against the base layout
+# check_pins.py  Pins against the base layout or against a release's table
 # ============================================================================
-"""Compare the reduced revision's outline and pins with the base revision's.
+"""Compare a DEF's outline and pins with the base layout or a release's pin table.
 
-West, north and south pins must keep their layer, shape and place exactly.
-East pins must stand on the reduced east edge, with their layer, shape and
-height, in the base order. The die must keep its height and its west, south
-and north edges, and lose at least STRIP_PERCENT of its width at the east,
-rounded to the site grid.
+With two DEFs, the reduced revision's outline and pins are compared with the
+base revision's. West, north and south pins must keep their layer, shape and
+place exactly. East pins must stand on the reduced east edge, with their
+layer, shape and height, in the base order. The die must keep its height and
+its west, south and north edges, and lose at least STRIP_PERCENT of its
+width at the east, rounded to the site grid.
+
+With --table, one DEF is compared with a committed pin table written by
+release_pins.py: the same design, units and die, the same set of pins, and
+for every pin the same direction and use and, for each shape of each port,
+the same layer, rectangle, status, point, orientation and edge.
 """
 
 import argparse
 import re
 import sys
+
+import release_pins
 
 STRIP_PERCENT = 6.0
 SITE_WIDTH = 0.48
@@ -139,13 +147,83 @@ def compare(base_path, reduced_path):
     return misses, counts
 
 
+def compare_table(table_path, def_path):
+    """Differences between a DEF and a pin table, and (pins, shapes) of the table."""
+    head, table = release_pins.read_table(table_path)
+    design, units, die, pins = release_pins.read_pins(def_path)
+    misses = []
+    found = {"design": design, "units": str(units), "die": " ".join(str(v) for v in die)}
+    for key, value in found.items():
+        if head[key] != value:
+            misses.append(f"{key} {value}, table {head[key]}")
+
+    columns = release_pins.COLUMNS
+    rows = {tuple(row[:3]): dict(zip(columns, row)) for row in release_pins.table_rows(die, pins)}
+    wanted = {(row["pin"], row["port"], row["shape"]): row for row in table}
+    table_pins = list(dict.fromkeys(row["pin"] for row in table))
+    only_table = [name for name in table_pins if name not in pins]
+    only_def = sorted(set(pins) - set(table_pins))
+    if only_table:
+        misses.append(f"{len(only_table)} pins only in the table: {' '.join(only_table[:8])}"
+                      + (" ..." if len(only_table) > 8 else ""))
+    if only_def:
+        misses.append(f"{len(only_def)} pins only in the DEF: {' '.join(only_def[:8])}"
+                      + (" ..." if len(only_def) > 8 else ""))
+
+    def text(row):
+        return (f"{row['direction']} {row['use']} {row['layer']} ({row['x0']} {row['y0']}) "
+                f"({row['x1']} {row['y1']}) {row['status']} ({row['x']} {row['y']}) "
+                f"{row['orient']} {row['edge']}")
+
+    # In table order, one line for each shape that differs or is missing
+    for key, row in wanted.items():
+        if row["pin"] not in pins:
+            continue
+        name = f"{row['pin']} port {row['port']} shape {row['shape']}"
+        have = rows.get(key)
+        if have is None:
+            misses.append(f"{name}: missing in the DEF, table {text(row)}")
+        elif have != row:
+            fields = [f"{c} {have[c]} (table {row[c]})" for c in columns[3:] if have[c] != row[c]]
+            misses.append(f"{name}: {', '.join(fields)}")
+    for key, have in rows.items():
+        if key not in wanted and have["pin"] in table_pins:
+            misses.append(f"{have['pin']} port {have['port']} shape {have['shape']}: not in the table, "
+                          f"DEF {text(have)}")
+    return misses, (len(table_pins), len(table))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("base_def")
-    parser.add_argument("reduced_def")
+    parser.add_argument("defs", nargs="+", metavar="DEF",
+                        help="base DEF and reduced DEF, or with --table the one DEF to check")
+    parser.add_argument("--table", help="committed pin table (release_pins.py) to compare one DEF with")
+    parser.add_argument("--show", type=int, default=20, help="differences printed at most, with --table")
     args = parser.parse_args()
+
+    if args.table:
+        if len(args.defs) != 1:
+            parser.error("--table takes one DEF")
+        try:
+            misses, (pin_count, shape_count) = compare_table(args.table, args.defs[0])
+        except (DefError, release_pins.DefError) as error:
+            print(f"Pin table check: {error}")
+            return 2
+        print(f"Pin table check: {args.defs[0]} against {args.table} "
+              f"({pin_count} pins, {shape_count} shapes)")
+        for miss in misses[:args.show]:
+            print(f"FAIL {miss}")
+        if len(misses) > args.show:
+            print(f"FAIL ... and {len(misses) - args.show} more differences")
+        if misses:
+            return 1
+        print("PASS")
+        return 0
+
+    if len(args.defs) != 2:
+        parser.error("give the base DEF and the reduced DEF, or --table TABLE and one DEF")
     try:
-        misses, counts = compare(args.base_def, args.reduced_def)
+        misses, counts = compare(*args.defs)
     except DefError as error:
         print(f"Pin check: {error}")
         return 2

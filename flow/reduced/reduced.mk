@@ -21,8 +21,9 @@ STAMP_reduced := $(SCAN_INSERTED) $(REDUCED_CONFIG) flow/config.mk constraints/p
                  $(addprefix flow/,floorplan.tcl tracks.tcl pdn.tcl clock_tree.tcl post_cts.tcl report_placed.tcl)
 
 .PHONY: reduced-floorplan reduced-place reduced-final reduced-pins reduced-pins-floorplan reduced-pins-bad \
-        reduced-utilization reduced-clock-check reduced-power-sources reduced-check-floorplan \
-        reduced-check-final reduced-signoff reduced-ci reduced-picture junction-density
+        reduced-pins-release reduced-pins-release-floorplan reduced-utilization reduced-clock-check \
+        reduced-power-sources reduced-check-floorplan reduced-check-final reduced-signoff reduced-ci \
+        reduced-picture junction-density
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -82,6 +83,16 @@ reduced-pins-bad: $(REDUCED_FLOORPLAN_DEF) $(PLACED_DEF)
 	! python3 flow/check_pins.py $(PLACED_DEF) $(REDUCED_WORK)/bad/south.def
 	python3 flow/break_pins.py $(REDUCED_FLOORPLAN_DEF) $(REDUCED_WORK)/bad/east.def --swap stub_valid 'stub_data[0]'
 	! python3 flow/check_pins.py $(PLACED_DEF) $(REDUCED_WORK)/bad/east.def
+
+# The ports and every pin's layer, shape and place of release 1.0, from the
+# committed table; CI checks the floorplan, where the pins are fixed.
+PINS_RELEASE_REDUCED := flow/pins/release_1_0_reduced.csv
+
+reduced-pins-release: $(REDUCED_FINAL_DEF)
+	$(PINS_TABLE_CHECK) $(PINS_RELEASE_REDUCED) $(REDUCED_FINAL_DEF)
+
+reduced-pins-release-floorplan: $(REDUCED_FLOORPLAN_DEF)
+	$(PINS_TABLE_CHECK) $(PINS_RELEASE_REDUCED) $(REDUCED_FLOORPLAN_DEF)
 
 # ----------------------------------------------------------------------------
 # Floorplan, utilization and clocks
@@ -146,6 +157,7 @@ reduced-signoff: $(REDUCED_FINAL_DEF) $(REDUCED_NETLIST)
 	$(MAKE) reduced-power-sources || status=1; \
 	$(SIGNOFF) run $(REDUCED_SIGNOFF) -j $(SIGNOFF_JOBS) $(REDUCED_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) reduced-pins || status=1; \
+	$(MAKE) reduced-pins-release || status=1; \
 	$(MAKE) scan-check $(REDUCED_CHECKS) || status=1; \
 	$(MAKE) reset-check $(REDUCED_CHECKS) || status=1; \
 	$(MAKE) reduced-utilization || status=1; \
@@ -154,7 +166,7 @@ reduced-signoff: $(REDUCED_FINAL_DEF) $(REDUCED_NETLIST)
 	exit $$status
 
 # The part that CI runs: the reduced floorplan from the base scan netlist
-reduced-ci: reduced-pins-floorplan reduced-pins-bad
+reduced-ci: reduced-pins-floorplan reduced-pins-bad reduced-pins-release-floorplan
 
 # ----------------------------------------------------------------------------
 # Picture
