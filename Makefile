@@ -52,7 +52,7 @@ STAMP_place := $(SYN_DIR)/portofino.v flow/config.mk constraints/portofino.sdc t
 
 # Every call of the layout tool goes through a make of the flow that is given
 # NUM_CORES (FLOW here, REDUCED_FLOW, VIEWS_FLOW and SCAN_FLOW), which the
-# flow passes on as laypnr -threads. Without it the flow would take nproc.
+# flow passes on as the tool's thread count. Without it the flow takes nproc.
 FLOW_RESULTS := build/flow/results/ihp-sg13g2/portofino/base
 FLOW         := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(NUM_CORES)
