@@ -167,6 +167,7 @@ module framer
   logic [LANES-1:0][STUB_W-1:0]               lane_stub;
   logic [BUFFERS-1:0][PLACES-1:0]             place_write;
   logic [BUFFERS-1:0][PLACES-1:0][STUB_W-1:0] place_next;
+  logic [BUFFERS-1:0][PLACES-1:0][STUB_W-1:0] place_next_n;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -174,11 +175,13 @@ module framer
     end
   end
 
+  // The select takes the lane stubs inverted and inverts the result, so its
+  // AND-OR gates drive the place flops with no inverter on each stored bit.
   always_comb begin
     for (int b = 0; b < BUFFERS; b++) begin
       for (int p = 0; p < PLACES; p++) begin
-        place_write[b][p] = 1'b0;
-        place_next[b][p]  = '0;
+        place_write[b][p]  = 1'b0;
+        place_next_n[b][p] = '0;
         for (int l = 0; l < LANES; l++) begin
           logic select;
           select = result_valid[l]
@@ -186,8 +189,9 @@ module framer
                 && result[l].fbuf == 1'(b)
                 && {result[l].xing_pos, result[l].strip_slot} == 6'(p);
           place_write[b][p] |= select;
-          place_next[b][p]  |= lane_stub[l] & {STUB_W{select}};
+          place_next_n[b][p] |= ~lane_stub[l] & {STUB_W{select}};
         end
+        place_next[b][p] = ~place_next_n[b][p];
       end
     end
   end
