@@ -7,6 +7,7 @@ module bank
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
 
   input  logic              wr_en,
   input  logic [ADDR_W-1:0] wr_addr,
@@ -92,16 +93,28 @@ module bank
   // ---------------------------------------------------------------------------
 
   logic read_done;
+  logic read_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_done <= 1'b0;
-      rd_data   <= '0;
     end else begin
       read_done <= b_enable;
-      if (read_done) begin
-        rd_data <= b_dout;
-      end
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_done),
+    .test_mode (test_mode),
+    .gclk      (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data <= '0;
+    end else begin
+      rd_data <= b_dout;
     end
   end
 

@@ -8,6 +8,7 @@ module pixel_writer
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         flush,
+  input  logic                         test_mode,
 
   input  logic                         rd_valid,
   input  logic [WORD_W-1:0]            rd_word,
@@ -163,10 +164,6 @@ module pixel_writer
       decode_kept     <= '0;
       decode_leader   <= '0;
       decode_collided <= '0;
-      decode_bank     <= '0;
-      decode_index    <= '0;
-      decode_place    <= '0;
-      decode_entry    <= '0;
     end else if (flush) begin
       pop_seq         <= '0;
       decode_valid    <= 1'b0;
@@ -174,10 +171,6 @@ module pixel_writer
       decode_kept     <= '0;
       decode_leader   <= '0;
       decode_collided <= '0;
-      decode_bank     <= '0;
-      decode_index    <= '0;
-      decode_place    <= '0;
-      decode_entry    <= '0;
     end else if (rd_pop) begin
       pop_seq         <= pop_seq + 1'b1;
       decode_valid    <= 1'b1;
@@ -185,15 +178,47 @@ module pixel_writer
       decode_kept     <= slot_kept;
       decode_leader   <= slot_leader;
       decode_collided <= slot_collided;
-      decode_bank     <= slot_bank;
-      decode_index    <= slot_index;
-      for (int k = 0; k < CLUSTERS; k++) begin
-        decode_place[k] <= slot_column[k][1:0];
-        decode_entry[k] <= rd_word[16*k +: 5];
-      end
     end else if (decode_advance) begin
       decode_valid    <= 1'b0;
     end
+  end
+
+  // The slot fields load through clock gates, two slots a gate. A flush
+  // leaves them, since the kept and leader bits that qualify them are cleared.
+  for (genvar g = 0; g < CLUSTERS / 2; g++) begin : g_decode
+    logic                     decode_clk;
+    logic [1:0][BANK_W-1:0]   bank_q;
+    logic [1:0][INDEX_W-1:0]  index_q;
+    logic [1:0][1:0]          place_q;
+    logic [1:0][4:0]          entry_q;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (rd_pop),
+      .test_mode (test_mode),
+      .gclk      (decode_clk)
+    );
+
+    always_ff @(posedge decode_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_q  <= '0;
+        index_q <= '0;
+        place_q <= '0;
+        entry_q <= '0;
+      end else begin
+        for (int k = 0; k < 2; k++) begin
+          bank_q[k]  <= slot_bank[2*g+k];
+          index_q[k] <= slot_index[2*g+k];
+          place_q[k] <= slot_column[2*g+k][1:0];
+          entry_q[k] <= rd_word[16*(2*g+k) +: 5];
+        end
+      end
+    end
+
+    assign decode_bank[2*g +: 2]  = bank_q;
+    assign decode_index[2*g +: 2] = index_q;
+    assign decode_place[2*g +: 2] = place_q;
+    assign decode_entry[2*g +: 2] = entry_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -254,38 +279,61 @@ module pixel_writer
       sched_step   <= '0;
       sched_kept   <= '0;
       sched_leader <= '0;
-      sched_bank   <= '0;
-      sched_index  <= '0;
-      sched_place  <= '0;
-      sched_entry  <= '0;
-      sched_rank   <= '0;
     end else if (flush) begin
       sched_valid  <= 1'b0;
       sched_seq    <= '0;
       sched_step   <= '0;
       sched_kept   <= '0;
       sched_leader <= '0;
-      sched_bank   <= '0;
-      sched_index  <= '0;
-      sched_place  <= '0;
-      sched_entry  <= '0;
-      sched_rank   <= '0;
     end else if (decode_advance) begin
       sched_valid  <= 1'b1;
       sched_seq    <= decode_seq;
       sched_step   <= '0;
       sched_kept   <= decode_kept;
       sched_leader <= decode_leader;
-      sched_bank   <= decode_bank;
-      sched_index  <= decode_index;
-      sched_place  <= decode_place;
-      sched_entry  <= decode_entry;
-      sched_rank   <= slot_rank;
     end else if (sched_last) begin
       sched_valid  <= 1'b0;
     end else if (sched_valid) begin
       sched_step   <= sched_step + 1'b1;
     end
+  end
+
+  for (genvar g = 0; g < CLUSTERS / 2; g++) begin : g_sched
+    logic                     sched_clk;
+    logic [1:0][BANK_W-1:0]   bank_q;
+    logic [1:0][INDEX_W-1:0]  index_q;
+    logic [1:0][1:0]          place_q;
+    logic [1:0][4:0]          entry_q;
+    logic [1:0][RANK_W-1:0]   rank_q;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (decode_advance),
+      .test_mode (test_mode),
+      .gclk      (sched_clk)
+    );
+
+    always_ff @(posedge sched_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_q  <= '0;
+        index_q <= '0;
+        place_q <= '0;
+        entry_q <= '0;
+        rank_q  <= '0;
+      end else begin
+        bank_q  <= decode_bank[2*g +: 2];
+        index_q <= decode_index[2*g +: 2];
+        place_q <= decode_place[2*g +: 2];
+        entry_q <= decode_entry[2*g +: 2];
+        rank_q  <= slot_rank[2*g +: 2];
+      end
+    end
+
+    assign sched_bank[2*g +: 2]  = bank_q;
+    assign sched_index[2*g +: 2] = index_q;
+    assign sched_place[2*g +: 2] = place_q;
+    assign sched_entry[2*g +: 2] = entry_q;
+    assign sched_rank[2*g +: 2]  = rank_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -326,6 +374,7 @@ module pixel_writer
   logic [RING-1:0][CLUSTERS-1:0]              list_valid;
   logic [RING-1:0][CLUSTERS-1:0][BANK_W-1:0]  list_bank;
   logic [RING-1:0][CLUSTERS-1:0][INDEX_W-1:0] list_index;
+  logic [RING-1:0]                            list_load;
 
   // ---------------------------------------------------------------------------
   // Stale clearing
@@ -392,6 +441,42 @@ module pixel_writer
     end
   end
 
+  // Banks and indices of a list load through two clock gates a slot. Only
+  // the valid bits are cleared by a flush.
+  always_comb begin
+    for (int s = 0; s < RING; s++) begin
+      list_load[s] = sched_first && (sched_seq[SLOT_W-1:0] == SLOT_W'(s));
+    end
+  end
+
+  for (genvar s = 0; s < RING; s++) begin : g_list
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic                    list_clk;
+      logic [3:0][BANK_W-1:0]  bank_q;
+      logic [3:0][INDEX_W-1:0] index_q;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (list_load[s]),
+        .test_mode (test_mode),
+        .gclk      (list_clk)
+      );
+
+      always_ff @(posedge list_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          bank_q  <= '0;
+          index_q <= '0;
+        end else begin
+          bank_q  <= sched_bank[4*h +: 4];
+          index_q <= sched_index[4*h +: 4];
+        end
+      end
+
+      assign list_bank[s][4*h +: 4]  = bank_q;
+      assign list_index[s][4*h +: 4] = index_q;
+    end
+  end
+
   always_comb begin
     for (int l = 0; l < LISTS; l++) begin
       list_finished[l] = clear_open[l] && !(|(stale_valid[l] & ~stale_cleared[l]));
@@ -402,13 +487,9 @@ module pixel_writer
     if (!rst_n) begin
       clear_seq  <= '0;
       list_valid <= '0;
-      list_bank  <= '0;
-      list_index <= '0;
     end else if (flush) begin
       clear_seq  <= '0;
       list_valid <= '0;
-      list_bank  <= '0;
-      list_index <= '0;
     end else begin
       if (list_finished[0] && list_finished[1]) begin
         clear_seq <= clear_seq + SEQ_W'(2);
@@ -416,10 +497,8 @@ module pixel_writer
         clear_seq <= clear_seq + 1'b1;
       end
       for (int s = 0; s < RING; s++) begin
-        if (sched_first && (sched_seq[SLOT_W-1:0] == SLOT_W'(s))) begin
+        if (list_load[s]) begin
           list_valid[s] <= sched_leader;
-          list_bank[s]  <= sched_bank;
-          list_index[s] <= sched_index;
         end else begin
           for (int l = 0; l < LISTS; l++) begin
             if (clear_slot[l] == SLOT_W'(s)) begin
@@ -432,44 +511,40 @@ module pixel_writer
   end
 
   // ---------------------------------------------------------------------------
-  // Port A registers and close
+  // Port A and close
   // ---------------------------------------------------------------------------
 
+  // Port A is driven from the write stage, and the bank wrapper's port
+  // registers are its only register stage. The last words of a crossing are
+  // presented while sched_last is 1, and the SRAM writes them at the end of
+  // the next cycle. closed_seq moves at that same edge, so the first read of
+  // the crossing reaches the SRAM at least three cycles after the write.
   logic write_last;
 
-  // The last words of a crossing are presented while write_last is 1. The
-  // bank wrapper registers them at the end of that cycle and the SRAM writes
-  // them one cycle later. closed_seq moves at the end of the presenting cycle,
-  // so the window sees it one cycle later, issues a read one cycle after that
-  // at the earliest, and that read is sampled two cycles later still, after
-  // the write has completed.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      wr_en[b]   = !flush && (!clear_done || cross_en[b] || stale_en[b]);
+      wr_data[b] = cross_data[b];
+      if (!clear_done) begin
+        wr_addr[b] = init_addr;
+      end else if (cross_en[b]) begin
+        wr_addr[b] = {sched_seq[SLOT_W-1:0], cross_index[b]};
+      end else if (stale_en[b]) begin
+        wr_addr[b] = stale_addr[b];
+      end else begin
+        wr_addr[b] = '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_en      <= '0;
-      wr_addr    <= '0;
-      wr_data    <= '0;
       write_last <= 1'b0;
       closed_seq <= '0;
     end else if (flush) begin
-      wr_en      <= '0;
-      wr_addr    <= '0;
-      wr_data    <= '0;
       write_last <= 1'b0;
       closed_seq <= '0;
     end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        wr_en[b]   <= !clear_done || cross_en[b] || stale_en[b];
-        wr_data[b] <= cross_data[b];
-        if (!clear_done) begin
-          wr_addr[b] <= init_addr;
-        end else if (cross_en[b]) begin
-          wr_addr[b] <= {sched_seq[SLOT_W-1:0], cross_index[b]};
-        end else if (stale_en[b]) begin
-          wr_addr[b] <= stale_addr[b];
-        end else begin
-          wr_addr[b] <= '0;
-        end
-      end
       write_last <= sched_last;
       if (write_last) begin
         closed_seq <= closed_seq + 1'b1;

@@ -181,6 +181,7 @@ module portofino
     .clk           (clk),
     .rst_n         (core_rst_n),
     .flush         (flush),
+    .test_mode     (test_mode),
     .rd_valid      (pix_rd_valid),
     .rd_word       (pix_rd_word),
     .rd_pop        (pix_rd_pop),
@@ -215,6 +216,7 @@ module portofino
     .clk               (clk),
     .rst_n             (core_rst_n),
     .flush             (flush),
+    .test_mode         (test_mode),
     .rd_valid          (str_rd_valid),
     .rd_word           (str_rd_word),
     .rd_pop            (str_rd_pop),
@@ -242,14 +244,15 @@ module portofino
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     bank u_bank (
-      .clk     (clk),
-      .rst_n   (core_rst_n),
-      .wr_en   (bank_wr_en[b]),
-      .wr_addr (bank_wr_addr[b]),
-      .wr_data (bank_wr_data[b]),
-      .rd_en   (bank_rd_en[b]),
-      .rd_addr (bank_rd_addr[b]),
-      .rd_data (bank_rd_data[b])
+      .clk       (clk),
+      .rst_n     (core_rst_n),
+      .test_mode (test_mode),
+      .wr_en     (bank_wr_en[b]),
+      .wr_addr   (bank_wr_addr[b]),
+      .wr_data   (bank_wr_data[b]),
+      .rd_en     (bank_rd_en[b]),
+      .rd_addr   (bank_rd_addr[b]),
+      .rd_data   (bank_rd_data[b])
     );
   end
 

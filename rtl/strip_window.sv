@@ -10,6 +10,7 @@ module strip_window
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         flush,
+  input  logic                         test_mode,
 
   input  logic                         rd_valid,
   input  logic [WORD_W-1:0]            rd_word,
@@ -66,6 +67,8 @@ module strip_window
     logic [1:0]  col_sel;
     logic        base_odd;
   } cluster_t;
+
+  localparam int STAGE_W = $bits(cluster_t) - 3;
 
   typedef struct packed {
     logic [3:0]  seq;
@@ -176,8 +179,6 @@ module strip_window
   logic                 filter_advance;
   logic [3:0]           filter_count;
   cluster_t [7:0]       filter_cluster;
-  cluster_t [7:0]       filter_packed;
-  logic [7:0]           filter_packed_valid;
 
   // frame counts
   logic                 count_active;
@@ -187,13 +188,12 @@ module strip_window
 
   // staging list
   logic [7:0]           stage_valid;
-  cluster_t [7:0]       stage_cluster;
+  logic [7:0][STAGE_W-1:0] stage_body;
   logic [3:0]           stage_seq;
   logic [2:0]           stage_xing;
   logic                 stage_fbuf;
-  logic [8:0]           stage_used;
-  cluster_t [7:0]       stage_shift;
-  logic [7:0]           stage_shift_valid;
+  logic [7:0][2:0]      stage_rank;
+  logic [7:0]           stage_taken;
   logic                 stage_drained;
   logic                 stage_load;
 
@@ -278,25 +278,66 @@ module strip_window
     end
   end
 
-  // Parameter copy and open record
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Parameter copy and open record, through three clock gates
+  logic frame_take;
+  logic [2:0] record_clk;
+
+  assign frame_take = take && head_new_frame;
+
+  for (genvar g = 0; g < 3; g++) begin : g_record_gate
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (frame_take),
+      .test_mode (test_mode),
+      .gclk      (record_clk[g])
+    );
+  end
+
+  logic [7:0]      active_enable;
+  logic [7:0][2:0] active_window;
+  logic [1:0]      active_width;
+  logic [7:0][4:0] active_shift;
+
+  always_ff @(posedge record_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      active         <= '0;
+      active_enable <= '0;
+      active_window <= '0;
+      active_width  <= '0;
+    end else begin
+      active_enable <= params.chip_enable;
+      active_window <= params.chip_window;
+      active_width  <= params.width_limit;
+    end
+  end
+
+  always_ff @(posedge record_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      active_shift <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        active_shift[c] <= {1'b0, !params.chip_offset[c][3], params.chip_offset[c][2:0]} + 5'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    active.chip_enable = active_enable;
+    active.chip_window = active_window;
+    active.chip_shift  = active_shift;
+    active.width_limit = active_width;
+  end
+
+  always_ff @(posedge record_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
       record_frame   <= '0;
       record_cap     <= '0;
       record_tag     <= '0;
       record_restart <= 1'b0;
-    end else if (take && head_new_frame) begin
-      active.chip_enable <= params.chip_enable;
-      active.chip_window <= params.chip_window;
-      for (int c = 0; c < 8; c++) begin
-        active.chip_shift[c] <= {1'b0, !params.chip_offset[c][3], params.chip_offset[c][2:0]} + 5'd1;
-      end
-      active.width_limit <= params.width_limit;
-      record_frame       <= head_frame;
-      record_cap         <= params.cap;
-      record_tag         <= params.tag;
-      record_restart     <= restart_pending;
+    end else begin
+      record_frame   <= head_frame;
+      record_cap     <= params.cap;
+      record_tag     <= params.tag;
+      record_restart <= restart_pending;
     end
   end
 
@@ -304,14 +345,30 @@ module strip_window
   // open again while its previous frame is being sent, but the framer starts a
   // send only after every lookup of the frame has reported, so no entry of the
   // old frame is left to read the new range.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_first <= '0;
-      frame_last  <= '0;
-    end else if (take && head_new_frame) begin
-      frame_first[next_fbuf] <= params.seg_first;
-      frame_last[next_fbuf]  <= params.seg_last;
+  for (genvar f = 0; f < 2; f++) begin : g_range
+    logic            range_clk;
+    logic [3:0][3:0] first_q;
+    logic [3:0][3:0] last_q;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (frame_take && next_fbuf == 1'(f)),
+      .test_mode (test_mode),
+      .gclk      (range_clk)
+    );
+
+    always_ff @(posedge range_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first_q <= '0;
+        last_q  <= '0;
+      end else begin
+        first_q <= params.seg_first;
+        last_q  <= params.seg_last;
+      end
     end
+
+    assign frame_first[f] = first_q;
+    assign frame_last[f]  = last_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -334,17 +391,39 @@ module strip_window
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Word and filter registers load through clock gates
+  logic [3:0] word_clk;
+
+  for (genvar g = 0; g < 4; g++) begin : g_word_gate
+    logic [31:0] slots_q;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (take),
+      .test_mode (test_mode),
+      .gclk      (word_clk[g])
+    );
+
+    always_ff @(posedge word_clk[g] or negedge rst_n) begin
+      if (!rst_n) begin
+        slots_q <= '0;
+      end else begin
+        slots_q <= rd_word[32*g +: 32];
+      end
+    end
+
+    assign word_slots[32*g +: 32] = slots_q;
+  end
+
+  always_ff @(posedge word_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      word_seq   <= '0;
-      word_xing  <= '0;
-      word_fbuf  <= 1'b0;
-      word_slots <= '0;
-    end else if (take) begin
-      word_seq   <= unpack_seq;
-      word_xing  <= rd_word[BUS_W +: 3];
-      word_fbuf  <= head_new_frame ? next_fbuf : open_fbuf;
-      word_slots <= rd_word[BUS_W-1:0];
+      word_seq  <= '0;
+      word_xing <= '0;
+      word_fbuf <= 1'b0;
+    end else begin
+      word_seq  <= unpack_seq;
+      word_xing <= rd_word[BUS_W +: 3];
+      word_fbuf <= head_new_frame ? next_fbuf : open_fbuf;
     end
   end
 
@@ -384,19 +463,42 @@ module strip_window
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [CLUSTERS-1:0] filter_clk;
+
+  for (genvar k = 0; k < CLUSTERS; k++) begin : g_filter_gate
+    filtered_t slot_q;
+    logic      keep_q;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (word_advance),
+      .test_mode (test_mode),
+      .gclk      (filter_clk[k])
+    );
+
+    always_ff @(posedge filter_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_q <= '0;
+        keep_q <= 1'b0;
+      end else begin
+        slot_q <= word_filtered[k];
+        keep_q <= word_keep[k];
+      end
+    end
+
+    assign filter_slot[k] = slot_q;
+    assign filter_keep[k] = keep_q;
+  end
+
+  always_ff @(posedge filter_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       filter_seq  <= '0;
       filter_xing <= '0;
       filter_fbuf <= 1'b0;
-      filter_keep <= '0;
-      filter_slot <= '0;
-    end else if (word_advance) begin
+    end else begin
       filter_seq  <= word_seq;
       filter_xing <= word_xing;
       filter_fbuf <= word_fbuf;
-      filter_keep <= word_keep;
-      filter_slot <= word_filtered;
     end
   end
 
@@ -415,24 +517,10 @@ module strip_window
     end
   end
 
-  // Kept clusters packed to the front in slot order
   always_comb begin
-    logic [7:0] rank;
-    rank = 8'd1;
-    filter_packed = '0;
-    filter_packed_valid = '0;
     filter_count = '0;
     for (int k = 0; k < CLUSTERS; k++) begin
-      if (filter_keep[k]) begin
-        for (int j = 0; j < ENTRIES; j++) begin
-          if (rank[j]) begin
-            filter_packed[j] = filter_packed[j] | filter_cluster[k];
-            filter_packed_valid[j] = 1'b1;
-          end
-        end
-        rank = {rank[6:0], 1'b0};
-        filter_count = filter_count + 4'd1;
-      end
+      filter_count = filter_count + 4'(filter_keep[k]);
     end
   end
 
@@ -495,35 +583,28 @@ module strip_window
   // Staging list
   // ---------------------------------------------------------------------------
 
-  // Window positions free at the start of the cycle take staged clusters.
-  // Positions freed by this cycle's picks are refilled one cycle later,
-  // which keeps the refill off the pick path.
+  // Staged clusters keep their slot and leave in slot order, so the strip
+  // slot is not stored. Window positions free at the start of the cycle take
+  // staged clusters. Positions freed by this cycle's picks are refilled one
+  // cycle later, which keeps the refill off the pick path.
   always_comb begin
-    logic [9:0] used_at_least;
-    used_at_least[0] = 1'b1;
-    for (int k = 1; k <= ENTRIES; k++) begin
-      used_at_least[k] = !window_valid[ENTRIES-k] && stage_valid[k-1];
-    end
-    used_at_least[9] = 1'b0;
-    for (int k = 0; k <= ENTRIES; k++) begin
-      stage_used[k] = used_at_least[k] && !used_at_least[k+1];
-    end
-  end
-
-  always_comb begin
-    stage_shift = '0;
-    stage_shift_valid = '0;
-    for (int j = 0; j < ENTRIES; j++) begin
-      for (int k = 0; k + j < ENTRIES; k++) begin
-        if (stage_used[k]) begin
-          stage_shift[j] = stage_shift[j] | stage_cluster[j+k];
-          stage_shift_valid[j] = stage_shift_valid[j] | stage_valid[j+k];
-        end
+    for (int k = 0; k < CLUSTERS; k++) begin
+      stage_rank[k] = '0;
+      for (int i = 0; i < k; i++) begin
+        stage_rank[k] = stage_rank[k] + 3'(stage_valid[i]);
       end
     end
   end
 
-  assign stage_drained = !stage_shift_valid[0];
+  // The staged cluster of rank r enters window position 7 - r or lower, so
+  // it leaves when that position is free
+  always_comb begin
+    for (int k = 0; k < CLUSTERS; k++) begin
+      stage_taken[k] = stage_valid[k] && !window_valid[ENTRIES-1-int'(stage_rank[k])];
+    end
+  end
+
+  assign stage_drained = (stage_valid & ~stage_taken) == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -531,25 +612,44 @@ module strip_window
     end else if (flush) begin
       stage_valid <= '0;
     end else if (stage_load) begin
-      stage_valid <= filter_packed_valid;
+      stage_valid <= filter_keep;
     end else begin
-      stage_valid <= stage_shift_valid;
+      stage_valid <= stage_valid & ~stage_taken;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [CLUSTERS-1:0] stage_clk;
+
+  for (genvar k = 0; k < CLUSTERS; k++) begin : g_stage_gate
+    logic [STAGE_W-1:0] body_q;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage_load),
+      .test_mode (test_mode),
+      .gclk      (stage_clk[k])
+    );
+
+    always_ff @(posedge stage_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        body_q <= '0;
+      end else begin
+        body_q <= filter_cluster[k][STAGE_W-1:0];
+      end
+    end
+
+    assign stage_body[k] = body_q;
+  end
+
+  always_ff @(posedge stage_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      stage_cluster <= '0;
-      stage_seq     <= '0;
-      stage_xing    <= '0;
-      stage_fbuf    <= 1'b0;
-    end else if (stage_load) begin
-      stage_cluster <= filter_packed;
-      stage_seq     <= filter_seq;
-      stage_xing    <= filter_xing;
-      stage_fbuf    <= filter_fbuf;
+      stage_seq  <= '0;
+      stage_xing <= '0;
+      stage_fbuf <= 1'b0;
     end else begin
-      stage_cluster <= stage_shift;
+      stage_seq  <= filter_seq;
+      stage_xing <= filter_xing;
+      stage_fbuf <= filter_fbuf;
     end
   end
 
@@ -572,10 +672,12 @@ module strip_window
       logic     fill_valid;
       fill = '0;
       fill_valid = 1'b0;
-      for (int k = 0; k <= m; k++) begin
-        if (window_count[k]) begin
-          fill = fill | stage_cluster[m-k];
-          fill_valid = fill_valid | stage_valid[m-k];
+      for (int h = 0; h <= m; h++) begin
+        for (int k = 0; k < CLUSTERS; k++) begin
+          if (window_count[h] && stage_valid[k] && int'(stage_rank[k]) == m - h) begin
+            fill = fill | {3'(k), stage_body[k]};
+            fill_valid = 1'b1;
+          end
         end
       end
       if (window_valid[m]) begin
@@ -854,7 +956,7 @@ module strip_window
       oldest_seq = {issue[0].gen, issue_slot[0]};
     end else if (window_valid[0]) begin
       oldest_seq = window_entry[0].seq;
-    end else if (stage_valid[0]) begin
+    end else if (stage_valid != '0) begin
       oldest_seq = stage_seq;
     end else if (filter_valid && filter_any) begin
       oldest_seq = filter_seq;
@@ -894,7 +996,6 @@ module strip_window
         end
       end
       window_packed : assert ((window_valid & (window_valid + 8'd1)) == '0);
-      staging_packed : assert ((stage_valid & (stage_valid + 8'd1)) == '0);
       pop_with_data : assert (!rd_pop || rd_valid);
     end
   end

@@ -23,13 +23,9 @@ CLEAR_SEQ_BLOCK = """\
     if (!rst_n) begin
       clear_seq  <= '0;
       list_valid <= '0;
-      list_bank  <= '0;
-      list_index <= '0;
     end else if (flush) begin
       clear_seq  <= '0;
       list_valid <= '0;
-      list_bank  <= '0;
-      list_index <= '0;
     end else begin
       if (list_finished[0] && list_finished[1]) begin
         clear_seq <= clear_seq + SEQ_W'(2);
@@ -42,12 +38,8 @@ LISTS_BLOCK = """\
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_valid <= '0;
-      list_bank  <= '0;
-      list_index <= '0;
     end else if (flush) begin
       list_valid <= '0;
-      list_bank  <= '0;
-      list_index <= '0;
     end else begin
 """
 

@@ -46,6 +46,7 @@ module writer_unit
     .clk           (clk),
     .rst_n         (core_rst_n),
     .flush         (flush),
+    .test_mode     (test_mode),
     .rd_valid      (rd_valid),
     .rd_word       (rd_word),
     .rd_pop        (rd_pop),
