@@ -87,3 +87,28 @@ listed below with the decision that the interface and the plan now carry.
        two single-domain resets leaves them            by ``bx_rst_n`` alone keeps them.
        arbitrary.
    ==  ====================================  ========  ==========================================  ==============================
+
+3 Architecture changes of release 1.1
+=====================================
+
+The area recovery of release 1.1 (``runs/area_plan.rst``) changed the
+structures below. Each is listed with the case that it must not break, the
+change and the run that covers it.
+
+.. table:: Architecture changes of release 1.1
+
+   ==  ====================================  ==========================================  ==============================
+   No  Case                                  Change                                      Covered by
+   ==  ====================================  ==========================================  ==============================
+   1   A clear of a word on port A must      Port A is registered once, in the bank      ``make model`` (pipeline),
+       still reach the SRAM two edges after  wrapper; the writer's own port registers    bank assertion in every run,
+       the last read of the word samples.    are gone. The pipeline model already had    ``workload``
+                                             this single stage.
+   2   The window must issue staged          The staging list keeps clusters in slot     ``workload`` (1.804 lookups a
+       clusters in slot order, with none     order with valid bits and ranks, and the    cycle), ``cases``, ``edges``
+       lost or repeated.                     refill takes the cluster of each rank.
+   3   Registers that load on an enable      The writer's lists and stage fields, the    every bench run, scan shift
+       must hold their value between loads,  window's word, filter, staging and frame    through every chain, clock
+       in both modes.                        fields and the bank read data are           tree report
+                                             clock-gated rows.
+   ==  ====================================  ==========================================  ==============================

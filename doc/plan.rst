@@ -56,8 +56,13 @@ In ``func`` both ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1,
 and both clocks run at 25 MHz. Eight scan chains are stitched after placement,
 split between the domains in proportion to their flip-flops. No chain mixes
 domains, so no lockup latch is needed. Clock gates are ``sg13g2_slgcp_1``
-behind the wrapper ``clock_gate``, whose scan enable is ``test_mode``. The
-reset synchronizers pass the reset pin straight through when ``test_mode`` is
+behind the wrapper ``clock_gate``, whose scan enable is ``test_mode``.
+Registers that load only on an enable (frame places, FIFO words, the writer's
+lists and stage fields, the window's word, filter, staging and frame fields,
+and the bank read data) are clock-gated rows of at most 40 flops, so that no
+multiplexer holds their value. Their contents are used only under a valid bit
+or after their first load, so their reset values are never seen. The reset
+synchronizers pass the reset pin straight through when ``test_mode`` is
 1, so that scan controls every asynchronous reset.
 
 2.3 Resets
@@ -251,6 +256,11 @@ crossing is loaded while the last words of the current one are written, and
 the lists of two consecutive slots are cleared side by side. With the input
 never empty the writer then takes 2.17 cycles a crossing.
 
+Port A is driven from the write stage and registered once, by the bank
+wrapper's port registers, which is the single stage that the pipeline model
+assumes (Section 4.3). A word is written at the end of the cycle after the
+one that presents it, and ``closed_seq`` moves at the same edge.
+
 5 Strip window and issue
 ========================
 
@@ -283,7 +293,9 @@ the number of lookups and accepted crossings that the frame holds.
 ========
 
 The framer holds two frame buffers of 64 stubs, one place for each crossing
-position and strip slot. Each lookup result, with or without a stub, is
+position and strip slot. Each place is a clock-gated row of 21 flops. The
+select of the two lanes takes their stubs inverted, so its AND-OR gates drive
+the flops directly. Each lookup result, with or without a stub, is
 counted against its frame. A frame is complete when it is closed and all its
 lookups have reported. Complete frames leave in the order they were allocated:
 a header, then the stubs in place order, two a word, up to the frame's cap.
