@@ -192,6 +192,10 @@ check-floorplan-bad: $(PLACED_DEF)
 	python3 flow/misplace_bank.py $(PLACED_DEF) build/flow/bad/bank_east.def
 	! $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_bad \
 	  CHECK_DEF=$(CURDIR)/build/flow/bad/bank_east.def
+	! $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_bad_core \
+	  CHECK_DEF=$(CURDIR)/$(PLACED_DEF) CORE_SIZE="2887.20 1443.96"
+	grep "core 2887.68 x 1443.96 um, the frozen outline is 2887.20 x 1443.96 um" \
+	  build/flow/logs/ihp-sg13g2/portofino/base/check_bad_core.log
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)

@@ -159,7 +159,22 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set aspect      [expr {double([$core dx]) / [$core dy]}]
 set stage       [expr {$placed > 0 ? "placed" : "floorplan"}]
 
-if {$stage eq "floorplan" && $revision eq "base"} {
+# A frozen outline (CORE_SIZE) keeps the core of the release that sized it,
+# so its start utilization may only be lower than the target.
+set frozen [expr {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""}]
+if {$frozen && $revision eq "base"} {
+  lassign $::env(CORE_SIZE) frozen_x frozen_y
+  if {abs([$core dx] - round($frozen_x * $dbu)) > 0 || abs([$core dy] - round($frozen_y * $dbu)) > 0} {
+    violation [format "core %.2f x %.2f um, the frozen outline is %s x %s um" \
+                 [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $frozen_x $frozen_y]
+  }
+}
+if {$stage eq "floorplan" && $revision eq "base" && $frozen} {
+  if {$utilization > $start_utilization + $utilization_band} {
+    violation [format "utilization %.2f%% at the start in the frozen outline, over %.0f%% + %.0f" \
+                 $utilization $start_utilization $utilization_band]
+  }
+} elseif {$stage eq "floorplan" && $revision eq "base"} {
   if {abs($utilization - $start_utilization) > $utilization_band} {
     violation [format "utilization %.2f%% at the start, the target is %.0f%% +- %.0f" \
                  $utilization $start_utilization $utilization_band]

@@ -41,6 +41,9 @@ export CORNERS = slow fast
 # The flow's own outline from these counts plain flops. After the scan
 # swap, outline.tcl draws it again from the area that is placed.
 export CORE_UTILIZATION   = 49
+# Core of release 1.0, whose pins are frozen; it was sized at 49% for the
+# netlist of that release, and the smaller netlist of 1.1 starts lower in it
+export CORE_SIZE          = 2887.68 1443.96
 export CORE_ASPECT_RATIO  = 0.5
 export CORE_MARGIN        = 10
 export EAST_STRIP_PERCENT = 6

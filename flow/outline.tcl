@@ -37,16 +37,23 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # The margins are whole sites and rows, so the core corner lies on the
-# track grid of every layer.
-set aspect    $::env(CORE_ASPECT_RATIO)
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set width     [expr {sqrt($core_area / $aspect) * $dbu}]
-set height    [expr {$width * $aspect}]
+# track grid of every layer. With CORE_SIZE the core keeps a given width and
+# height instead of following the netlist's area.
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) width height
+  set width  [expr {$width * $dbu}]
+  set height [expr {$height * $dbu}]
+} else {
+  set aspect    $::env(CORE_ASPECT_RATIO)
+  set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+  set width     [expr {sqrt($core_area / $aspect) * $dbu}]
+  set height    [expr {$width * $aspect}]
+}
 
 set site_x   [$site getWidth]
 set row_y    [$site getHeight]
-set core_x   [expr {int(ceil($width / $site_x)) * $site_x}]
-set core_y   [expr {int(ceil($height / $row_y)) * $row_y}]
+set core_x   [expr {int(ceil($width / $site_x - 1e-6)) * $site_x}]
+set core_y   [expr {int(ceil($height / $row_y - 1e-6)) * $row_y}]
 set margin_x [expr {int(ceil($::env(CORE_MARGIN) * double($dbu) / $site_x)) * $site_x}]
 set margin_y [expr {int(ceil($::env(CORE_MARGIN) * double($dbu) / $row_y)) * $row_y}]
 

@@ -66,7 +66,15 @@ puts [format "  utilization %10.2f %%" $utilization]
 
 set misses 0
 set stage  $::env(UTILIZATION_STAGE)
-if {$stage eq "start"} {
+if {$stage eq "start" && [info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  # A frozen outline was sized at the target for an earlier netlist, so a
+  # smaller netlist may only start lower.
+  if {$utilization > $::env(CORE_UTILIZATION) + 1.0} {
+    puts [format "FAIL utilization %.2f%% at the start in the frozen outline, over %s%% + 1" \
+            $utilization $::env(CORE_UTILIZATION)]
+    incr misses
+  }
+} elseif {$stage eq "start"} {
   if {abs($utilization - $::env(CORE_UTILIZATION)) > 1.0} {
     puts [format "FAIL utilization %.2f%% at the start, the target is %s%% +- 1" \
             $utilization $::env(CORE_UTILIZATION)]

@@ -20,7 +20,7 @@ export FLOW_VARIANT = reduced
 # The base die of 2907.84 x 1466.64 um loses 6% of its width at the east
 # edge (174.47 um). The core keeps the base margins and ends on the site
 # grid below that line, 5652 sites wide, so the strip is 174.72 um.
-unexport CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN
+unexport CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_SIZE
 export DIE_AREA  = 0 0 2733.12 1466.64
 export CORE_AREA = 10.08 11.34 2723.04 1455.30
 
