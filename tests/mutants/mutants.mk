@@ -26,7 +26,7 @@ mutant_prove = python3 $(MUTANTS_DIR)/mutate.py $(1) $(2)/copy && \
 # Proofs
 # ---------------------------------------------------------------------------
 
-# Mutant 106 of the sign-off draw: clear_seq without its asynchronous reset
+# Mutant 104 of the sign-off draw: clear_seq without its asynchronous reset
 mutant-proof:
 	$(call mutant_prove,clear_seq_unreset,$(MUTANTS_WORK)/clear_seq_unreset)
 

@@ -44,7 +44,7 @@ LISTS_BLOCK = """\
 """
 
 # The register keeps its flush and its count but loses the asynchronous
-# reset, exactly as the sign-off's mutant 106 ties that reset inactive.
+# reset, exactly as the sign-off's mutant 104 ties that reset inactive.
 CLEAR_SEQ_UNRESET = """\
   always_ff @(posedge clk) begin
     if (flush) begin
