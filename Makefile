@@ -44,7 +44,7 @@ STAMP_VARS_synth := LANES=$(LANES)
 # that config.mk names, so a change to a report script reruns no layout.
 STAMP_place := $(SYN_DIR)/portofino.v flow/config.mk constraints/portofino.sdc tools/flow.mk \
                $(addprefix flow/,outline.tcl scan_swap.tcl floorplan.tcl tracks.tcl pdn.tcl \
-                 scan_stitch.tcl clock_tree.tcl post_cts.tcl report_placed.tcl)
+                 scan_stitch.tcl clock_tree.tcl post_cts.tcl report_placed.tcl macro_ties.tcl)
 
 # ---------------------------------------------------------------------------
 # Layout through placement

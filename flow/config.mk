@@ -70,6 +70,17 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 
+# The floorplan's repair_tie_fanout gives each bank's 254 constant pins a
+# tie cell of their own, and placement's repair merged none of them (2,540
+# cells, 18,000 um2 in release-1). macro_ties.tcl shares them out before
+# the first placement, one tie per 8 neighbouring pins (Liberty's
+# default_max_fanout), placed outside the halo and kept. The place stage
+# drops MACRO_PLACE_HALO, so its pin-edge part is passed on here.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/macro_ties.tcl
+export MACRO_TIE_FANOUT             = 8
+export MACRO_TIE_SPAN               = 40
+export MACRO_TIE_EDGE_HALO          = $(word 2,$(MACRO_PLACE_HALO))
+
 # Chains are stitched by location once the cells have a first placement
 export SCAN_CHAINS                   = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl

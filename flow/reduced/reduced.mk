@@ -18,7 +18,8 @@ REDUCED_FINAL_DEF     := $(REDUCED_RESULTS)/6_final.def
 REDUCED_NETLIST       := $(REDUCED_WORK)/final.v
 
 STAMP_reduced := $(SCAN_INSERTED) $(REDUCED_CONFIG) flow/config.mk constraints/portofino.sdc tools/flow.mk \
-                 $(addprefix flow/,floorplan.tcl tracks.tcl pdn.tcl clock_tree.tcl post_cts.tcl report_placed.tcl)
+                 $(addprefix flow/,floorplan.tcl tracks.tcl pdn.tcl clock_tree.tcl post_cts.tcl report_placed.tcl \
+                   macro_ties.tcl)
 
 .PHONY: reduced-floorplan reduced-place reduced-final reduced-pins reduced-pins-floorplan reduced-pins-bad \
         reduced-pins-release reduced-pins-release-floorplan reduced-utilization reduced-clock-check \
