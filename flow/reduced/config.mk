@@ -29,6 +29,12 @@ export CORE_AREA = 10.08 11.34 2723.04 1455.30
 export EAST_STRIP_PERCENT = 0
 export POST_FLOORPLAN_TCL =
 
+# The frozen netlist has been through the base floorplan's repair already. A
+# second repair on wire-load models sized up 2,534 cells (13,000 um2) for
+# slack that no placement had shown, so the floorplan only strips the
+# netlist's buffers, as placement would (run red-3).
+export REMOVE_ABC_BUFFERS = 1
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
