@@ -34,8 +34,8 @@ stage did not produce the figure.
    red-2        2f1a63b    reduced, no remap        +0.549    0.000     +0.028  0          0      53,666       1,179,556
    release-1    deacab2    make signoff, base       +0.475    0.000     +0.058  0          0      53,666       1,193,120
    release-1    deacab2    make signoff, reduced    +0.549    0.000     +0.028  0          0      53,666       1,179,556
-   area-1       dbab8f4    placed, bank ties        +0.390    0.000     -       0.098      -      53,666       1,098,215
-   area-1       dbab8f4    routed, slack+elec.      +0.851    0.000     +0.053  0          0      53,666       1,166,935
+   area-1       5b57449*   placed, bank ties        +0.390    0.000     -       0.098      -      53,666       1,098,215
+   area-1       5b57449*   routed, slack+elec.      +0.851    0.000     +0.053  0          0      53,666       1,166,935
    ===========  =========  =======================  ========  ========  ======  =========  =====  ===========  ==================
 
 The records below give the reasons.

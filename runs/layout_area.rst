@@ -48,7 +48,7 @@ after CTS, global routes after GRT).
    rab              trials       ties, ``REMOVE_ABC_BUFFERS=1``
    gk02             trials       ties, ``GPL_KEEP_OVERFLOW=0.2``
    slew15           trials       ties, leaf slew aim 0.15 ns in CTS (``-max_slew``)
-   area-1           build/flow   commit dbab8f4 (ties), ``make place final``
+   area-1           build/flow   ties (flow of 5b57449), ``make place final``
    ===============  ===========  ==================================================
 
 Trials ran by ``tools/trial.sh`` in ``build/trials/NAME`` with
