@@ -36,6 +36,16 @@ stage did not produce the figure.
    release-1    deacab2    make signoff, reduced    +0.549    0.000     +0.028  0          0      53,666       1,179,556
    area-1       5b57449*   placed, bank ties        +0.390    0.000     -       0.098      -      53,666       1,098,215
    area-1       5b57449*   routed, slack+elec.      +0.851    0.000     +0.053  0          0      53,666       1,166,935
+   syn-3        b45fe56+   synthesis, A1a, A6       -         -         -       -          -      51,628       885,588
+   syn-4        b45fe56+   synthesis, + A7          -         -         -       -          -      47,261       849,698
+   syn-5        b45fe56+   synthesis, + A5, A8      -         -         -       -          -      45,231       818,106
+   syn-6        c0fd783    synthesis, kept rows     -         -         -       -          -      45,646       821,615
+   place-4      7b5f4a0    placed, 1.0 outline      +0.435    0.000     -       -          -      45,646       1,032,109
+   final-3      7b5f4a0    routed, slack+elec.      +0.506    0.000     +0.029  0          0      45,646       1,120,978
+   place-5      5b57449    placed, bank ties        +0.424    0.000     -       0.097      -      45,646       1,018,768
+   final-4      5b57449    routed, slack+elec.      +0.534    0.000     +0.042  0          0      45,646       1,101,636
+   red-3        5b57449    reduced, routed          -         -         -       0          -      45,646       1,133,844
+   red-4        9f372ec    reduced, no WLM repair   +0.396    0.000     +0.018  0          0      45,646       1,111,346
    ===========  =========  =======================  ========  ========  ======  =========  =====  ===========  ==================
 
 The records below give the reasons.
@@ -53,6 +63,8 @@ The records below give the reasons.
    ``full_signoff.rst``             routed layouts, whole sign-off, worst paths
    ``reduced.rst``                  reduced outline: junction density, frozen logic
    ``layout_area.rst``              cell area the layout adds; bank tie cells shared
+   ``area_plan.rst``                unit figures, area plan and attempts of release 1.1
+   ``release_1_1.rst``              release 1.1: layouts, sign-off, paths asked about
    ===============================  ==================================================
 
 ``placed.png`` is the placed layout of run place-2 and ``routed.png`` the
@@ -61,6 +73,14 @@ placement of place-2 through the plan's clock tree and global route; its hold
 figure is the worse of the two corners. Run final-2 is ``make signoff`` on a
 clean checkout, from synthesis to the GDS and every check; its layout is
 identical to that of cts-2 (same database hashes at every stage).
+
+A commit with ``+`` ran with changes not yet committed: runs syn-3 to syn-5
+are the synthesis trials of ``area_plan.rst`` (Section 4), on top of commit
+b45fe56. Run area-1 (``*``) is the flow of commit 5b57449 on the netlist of
+release 1.0. The routed runs named ``slack+elec.`` were judged by
+``signoff run --only slack,electrical,clocks`` (and ``frozen`` for red-4),
+not by a whole sign-off. Runs final-3 to red-4 are on the RTL of commit
+c0fd783.
 
 Run release-1 is ``make signoff REDUCED_SIGNOFF_ARGS=--record`` on a clean
 checkout of commit deacab2 with an empty build folder, in 97 minutes on

@@ -201,3 +201,35 @@ The units of the kept RTL are listed below (``make units``).
 The locked testbench passed every run on the kept RTL (1.804 lookups a
 cycle, nothing dropped, the same steady window as release 1.0), and
 ``make model`` passed.
+
+5 Judged at placement and on the routed layouts
+===============================================
+
+The kept RTL was laid out in the outline of release 1.0, which the frozen
+pins keep (``CORE_SIZE``), so the base now starts at 47.11% utilization
+instead of 49%. The runs below are rows of the runs table; setup is at the
+slow corner in ``func`` with OCV and the setup uncertainty, and placed slack
+has the scan flops and clock gates in and ideal clocks.
+
+.. table:: Layout runs of the kept RTL
+
+   =========  ==================================  ===========  ===========  ==============
+   Run        Layout                              Setup (ns)   Hold (ns)    Std area (um2)
+   =========  ==================================  ===========  ===========  ==============
+   place-4    base, placed                        +0.435       -            1,032,109
+   final-3    base, routed                        +0.506       +0.029       1,120,978
+   place-5    base, placed, bank ties shared      +0.424       -            1,018,768
+   final-4    base, routed, bank ties shared      +0.534       +0.042       1,101,636
+   red-3      reduced, routed, bank ties shared   -            -            1,133,844
+   red-4      reduced, no second wire-load        +0.396       +0.018       1,111,346
+              repair of the frozen netlist
+   =========  ==================================  ===========  ===========  ==============
+
+The routed figures of final-3, final-4 and red-4 come from
+``signoff run --only slack,electrical,clocks`` on the final layout, which
+passed each time. The smaller netlist alone left the base 978 um2 over the
+goal of 1,120,000 um2 (final-3); the shared bank tie cells (row A2,
+``runs/layout_area.rst``) took it to 1,101,636 um2. The reduced revision
+first came out larger than the base (red-3), because its floorplan repaired
+the frozen netlist a second time on wire-load models and sized up 2,534
+cells; without that repair (red-4) it holds 1,111,346 um2.
