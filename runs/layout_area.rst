@@ -191,9 +191,15 @@ draw of the run, not the change.
 ``make check-floorplan``, ``check-floorplan-bad``, ``check-final``,
 ``scan-check``, ``scan-check-bad``, ``reset-check``, ``equiv-placed``
 (equivalent), ``early`` (partial, 4 passed), ``utilization-check``,
-``reduced-ci`` and ``clock-check`` on the sign-off's parasitics passed;
-``signoff run --only slack,electrical`` passed (39 and 19 items). The whole
-sign-off was not run. The slow-corner skew grew from 0.336 to 0.510 ns:
+``reduced-ci``, ``reduced-place`` with ``reduced-check-floorplan`` (the
+hook keeps 420 bank ties there too) and ``clock-check`` on the sign-off's
+parasitics passed; ``signoff run --only slack,electrical`` passed (39 and
+19 items). ``make signoff-base`` on area-1 ended ``SIGNOFF FAIL`` with 28 checks
+passed, DRC and LVS among them, and two failed: ``goals``
+(``synth_cells`` 53,666 over 46,000 and ``cell_area_um2`` 1,166,900 over
+1,120,000, neither reachable on this netlist) and ``record`` (cell area
+and setup slack +0.851 ns differ from the figures recorded for release-1).
+The slow-corner skew grew from 0.336 to 0.510 ns:
 the latest sinks are gated frame-buffer flops (clock-gate pins at 1.67 to
 1.86 ns against 1.61 to 1.68 in release-1). Other placements with the same
 ties gave 0.333 (ties_ss) and 0.488 ns (rab) on global routes, so this is
@@ -211,4 +217,9 @@ tried lowers these by more than a run's draw; the goal needs the smaller
 netlist (``synth_cells`` at most 46,000). Not tried: a hand-built tree for
 ``scan_en`` and the core reset, a hold margin below 0.1 ns outside SRAM
 inputs, other leaf skew or cluster sizes of the clock tree, other
-placement densities, and the whole sign-off of area-1.
+placement densities.
+
+With the smaller netlist of release 1.1 and the shared tie cells, the base
+layout holds 1,101,636 um2 (run final-4), and the reduced one 1,111,346 um2
+once its floorplan no longer repairs the frozen netlist a second time (run
+red-4); ``area_plan.rst``, Section 5, gives the steps.
