@@ -11,17 +11,20 @@ Portofino-SF integration notes
 
 Portofino-SF finds the pixel-strip stubs of one sensor half. It is one flat
 cell, ``portofino``, in IHP SG13G2 with ten ``RM_IHPSG13_2P_256x32_c2_bm_bist``
-SRAM banks and 53,666 synthesized cells (run final-2). Its ports, formats,
-registers and resets are specified in the Portofino-SF interface, and its
-floorplan and clocking in the Portofino-SF implementation plan.
+SRAM banks and 45,636 synthesized cells (release 1.1, run release-2). Its
+ports, formats, registers and resets are specified in the Portofino-SF
+interface, and its floorplan and clocking in the Portofino-SF implementation
+plan.
 
 The block is delivered in two revisions, both laid out from one frozen
-scan-inserted netlist with the same constraints. The base revision was signed
-off in run final-2, a ``make signoff`` of commit 426797f on a clean checkout.
-The reduced revision gives up a strip along the east edge to the output
-formatter. Its strip is 6% of the base width (174.47 um) rounded up to whole
-0.48 um sites, which is 364 sites or 174.72 um (6.01%). The two revisions are
-compared below.
+scan-inserted netlist with the same constraints. Release 1.1 of both
+revisions and their views was built in run release-2, a ``make signoff`` of
+commit 695a923 on a clean checkout with an empty build folder. Both
+revisions passed their sign-off, and the reduced revision failed one project
+check (Section 11). The reduced revision gives up a strip along the east
+edge to the output formatter. Its strip is 6% of the base width (174.47 um)
+rounded up to whole 0.48 um sites, which is 364 sites or 174.72 um (6.01%).
+The two revisions are compared below.
 
 .. table:: Revisions
 
@@ -33,18 +36,70 @@ compared below.
    die                         2907.84 x 1466.64 um        2733.12 x 1466.64 um
    core                        2887.68 x 1443.96 um        2712.96 x 1443.96 um
    core origin                 (10.08, 11.34) um           (10.08, 11.34) um
-   west, north and south pins  Section 4.2                 base position, layer and
+   west, north and south pins  Section 5.2                 base position, layer and
                                                            shape
    east pins (``stub_*``)      on the edge at 2907.84 um   on the edge at 2733.12 um,
                                                            base y and order
-   SRAM banks                  Section 4.1                 base positions
-   supply pins                 Section 4.3                 recomputed for the outline
-   scan chains                 Section 8                   base chains
-   placement, tree, routing    run final-2                 redone
+   SRAM banks                  Section 5.1                 base positions
+   supply pins                 Section 5.3                 recomputed for the outline
+   scan chains                 Section 9                   base chains
+   placement, tree, routing    run release-2               redone in run release-2
    views                       ``build/views/base/``       ``build/views/reduced/``
    ==========================  ==========================  ==========================
 
-2 Choosing a revision
+2 Release 1.1
+=============
+
+Release 1.1 recovers standard-cell area at the same function. Its ports,
+pins, outline, supply pins and constraints are those of release 1.0, so the
+chip's floorplan and its routes to the block serve both releases. The
+changes lie inside the block. The load registers of the writer, the window
+and the bank read data are clock-gated, which raises the clock gates on
+``clk`` from 128 to 187 and changes the clock trees and their latency. The
+writer no longer registers port A of the banks, and the port registers of
+the bank wrapper are now its only stage. The framer's lane select and the
+window's staging, which now keeps clusters in slot order, take fewer cells.
+Neighbouring bank pins share their tie cells (``flow/macro_ties.tcl``). The
+synthesized netlist holds 45,636 cells instead of 53,666.
+
+The base outline is frozen at the core of release 1.0 (``CORE_SIZE`` in
+``flow/config.mk``), so the base starts at 47.11% utilization instead of
+49%. The reduced floorplan no longer repairs the frozen netlist on wire-load
+models. Both revisions and their views were rebuilt from commit 695a923 in
+run release-2. The effect on what the chip receives is listed below.
+
+.. table:: Release 1.1 against release 1.0
+
+   ================================  =======  ==============================================
+   Item                              Changed  Release 1.1, run release-2
+   ================================  =======  ==============================================
+   netlist                           yes      45,636 synthesized cells instead of 53,666
+   timing models                     yes      new arcs and checks, clock tree path arcs in
+                                              Section 6.2
+   parasitics                        yes      extracted from the new routing
+   layout                            yes      new placement, clock tree and routing
+   abstract                          partly   antenna data only, pins, supply pins and
+                                              obstructions as in release 1.0
+   clock latency                     yes      Section 6.2
+   port slack                        yes      Section 7
+   scan chains                       yes      9,846 flops instead of 10,280, Section 9
+   reference registers of the SDC    yes      Section 4.3
+   ports                             no       names, directions and widths
+   signal pins                       no       position, layer and shape in both revisions
+   outline, core and SRAM banks      no       Sections 1 and 5.1
+   supply pins, straps, feed points  no       Section 5.3
+   constraints                       no       ``constraints/`` as in release 1.0
+   view files                        no       the files of Section 4.1
+   ================================  =======  ==============================================
+
+The pins of both revisions, supply pins included, were checked against the
+pin tables of release 1.0 (``flow/pins/release_1_0_base.csv`` and
+``flow/pins/release_1_0_reduced.csv``) by ``make pins-release`` and
+``make reduced-pins-release``, which ``make signoff`` runs. Every figure
+below that release 1.1 changes is that of run release-2, and the figures
+that did not change were checked on run release-2.
+
+3 Choosing a revision
 =====================
 
 The output formatter east of the block grows by a second trigger uplink if
@@ -61,13 +116,13 @@ holds one set at a time.
 The scan chains are stitched once, in the base layout, and the reduced
 revision is laid out from that stitched netlist, so both have the same
 chains. Placement, clock tree and routing were made separately, so their
-timing and supply pins differ. The figures of Sections 5 and 6 belong to the
-base revision, and Section 10 compares the two.
+timing and supply pins differ. The figures of Sections 6 and 7 belong to the
+base revision, and Section 11 compares the two.
 
-3 Hand-off views
+4 Hand-off views
 ================
 
-3.1 Files
+4.1 Files
 ---------
 
 ``make views`` writes the views of both revisions from their final routed
@@ -103,10 +158,10 @@ none. The chip joins the block's supplies in the layout only.
 check refusing an abstract without the pin ``stub_valid``, a fast model
 written at the slow corner and the nominal SPEF given as the slow one. The
 individual checks are listed in the Portofino-SF layout, Section 7.5. On the
-views of final-2 the check passed and refused all three faulty copies
-(Routed layouts and sign-off, Section 5).
+views of run release-2 the check passed for both revisions and refused all
+three faulty copies of each.
 
-3.2 Corners
+4.2 Corners
 -----------
 
 The corners of the views are listed below.
@@ -127,7 +182,7 @@ coupling capacitance scaled by 1.12 and 0.88, as the sign-off derives its own
 corners. Resistance is not scaled. The kit's only fast SRAM model is at
 1.32 V and -55 C, and the fast corner pairs it with the cells at -40 C.
 
-3.3 Timing models and constraints
+4.3 Timing models and constraints
 ---------------------------------
 
 Each timing model is written in a session of its own, with only its corner's
@@ -138,31 +193,34 @@ carry no OCV derate, while the setup and hold checks at the inputs include
 the 5% derate of the constraints. The chip's cell derate must therefore be
 applied to the block's delay arcs and not to its checks. The clock tree of
 ``clk`` and ``bx_clk`` is carried as minimum and maximum clock tree path arcs
-(Section 5.2).
+(Section 6.2).
 
 ``portofino.sdc`` and ``portofino_shift.sdc`` serve a flat timing run of the
 chip with the block's netlist and SPEF. They are written from the routed
 database with all three corners loaded, and each port delay counts from the
 clock pin of one register near the mean clock arrival (``-reference_pin``).
-In the final-2 views that register is ``g_bank[9].u_bank.rd_data[31]`` for
-the ``clk`` ports and ``u_pix_fifo.g_word[7].word[31]`` for the ``bx_clk``
-ports. The driving cell is written without a library, so that a session of
-one corner can read the files.
+In the base views of run release-2 that register is
+``u_framer.g_buffer[0].g_place[8].row_stub[12]`` for the ``clk`` ports and
+``u_pix_fifo.g_word[1].word[122]`` for the ``bx_clk`` ports. The reduced
+views name registers of their own layout
+(``u_framer.g_buffer[1].g_place[41].row_stub[0]`` and
+``u_pix_fifo.g_word[6].word[96]``). The driving cell is written without a
+library, so that a session of one corner can read the files.
 
-4 Physical interface
+5 Physical interface
 ====================
 
-4.1 Outline and banks
+5.1 Outline and banks
 ---------------------
 
 The origin of the block is its south-west corner. The core is inset 10.08 um
 from the west and east edges and 11.34 um from the south and north edges in
 both revisions. The ten SRAM banks stand in four rows, placed as R0 or MX
 only, at the same positions in both revisions. The eastmost banks (2 and 9)
-end at x = 2722.67 um in run final-2, west of the reduced core edge at
-2723.04 um.
+end at x = 2722.67 um, west of the reduced core edge at 2723.04 um. The bank
+positions were checked unchanged in run release-2.
 
-4.2 Signal pins
+5.2 Signal pins
 ---------------
 
 The signal pins are grouped by edge as listed below.
@@ -182,14 +240,15 @@ The signal pins are grouped by edge as listed below.
 Every west, north and south pin of the reduced revision keeps its base
 position, layer and shape. The east pins keep their y and their order and
 move to the new east edge. The table below is written by ``doc/pin_table.py``
-from the final DEF of run final-2 with the command::
+from the final DEF of run release-2 with the command below, and it is the
+same as that of release 1.0::
 
    python3 doc/pin_table.py build/flow/results/ihp-sg13g2/portofino/base/6_final.def \
      --reduced-width 2733.12 > doc/pin_table.inc
 
 .. include:: pin_table.inc
 
-4.3 Supply pins and feed points
+5.3 Supply pins and feed points
 -------------------------------
 
 ``VDD`` and ``VSS`` are TopMetal1 straps 2.2 um wide that run north-south
@@ -200,13 +259,13 @@ is joined to ``VDD`` inside the block. The supply pins of the base revision
 are listed below. Those of the reduced revision are recomputed for its
 outline and stand in its abstract.
 
-.. table:: Supply pins of the base revision, run final-2
+.. table:: Supply pins of the base revision, run release-2
 
    ====  ======  ===================  ===================================
    Net   Straps  Centres x (um)       y (um)
    ====  ======  ===================  ===================================
    VDD   38      61.48 to 2858.68     11.12 to 1455.52
-   VSS   39      23.68 to 2896.48     11.12 to 1455.52, two straps
+   VSS   39      23.68 to 2896.48     11.12 to 1455.52, eight straps
                                       10.71 to 1455.93
    ====  ======  ===================  ===================================
 
@@ -216,12 +275,14 @@ at y = 50 um and the first VSS strap at y = 150 um from the block's origin.
 Each crossing of such a strap with a TopMetal1 pin of the same net is a feed
 point. ``flow/power_sources.py`` writes the feed points from the final DEF
 into the ``[power]`` table at the end of the sign-off configuration, and
-``make signoff`` fails when the table and the DEF disagree. The base revision
-(run final-2) has 304 feed points on VDD and 273 on VSS, and the reduced revision's follow
-from its own pins by the same rule. The static drop in Section 10 rests on
-these feed points. A chip grid of another pitch or offset was not analysed.
+``make signoff`` fails when the table and the DEF disagree. The base
+revision has 304 feed points on VDD and 273 on VSS, and the reduced revision
+has 288 and 252 by the same rule on its own pins. These counts and the whole
+supply grid of both final DEFs were checked unchanged from release 1.0 in run
+release-2. The static drop in Section 11 rests on these feed points. A chip
+grid of another pitch or offset was not analysed.
 
-4.4 Layers
+5.4 Layers
 ----------
 
 The block routes signals on Metal2 to Metal5. Metal1 is used inside the cells
@@ -229,13 +290,13 @@ and for the supply rails, and the supply grid adds Metal5 and TopMetal1. The
 abstract obstructs Metal1 to TopMetal1 over the whole block, so the chip
 reaches each signal pin at the edge on its own layer and crosses the block
 on TopMetal2 only. TopMetal2 belongs to the chip, for its supply straps and
-any routes over the block. The sign-off of final-2 reports no signal wire on
-TopMetal1 or TopMetal2.
+any routes over the block. The sign-offs of run release-2 report no signal
+wire on TopMetal1 or TopMetal2 in either revision.
 
-5 Clocks
+6 Clocks
 ========
 
-5.1 Clock entry and tree
+6.1 Clock entry and tree
 ------------------------
 
 ``clk`` enters at x = 19.20 um and ``bx_clk`` at x = 37.44 um, the two
@@ -249,69 +310,70 @@ loads are built below the taps. The clock gates hang on twin buffers fed
 three trunk stages ahead of their tap. The bunch clock drives only the west
 junction and gets the flow's own tree.
 
-Insertion delay from ``clk`` to every sink is at most 3.0 ns, and skew over
-the flops and SRAM clock pins is at most 0.6 ns, at every corner. The
+Insertion delay from ``clk`` to every sink must be at most 3.0 ns, and skew
+over the flops and SRAM clock pins at most 0.6 ns, at every corner. The
 project's clock report measures both on the sign-off's extracted parasitics,
-with the derate and input drive of the constraints, and Section 10 gives the
-results.
+with the derate and input drive of the constraints, and Section 11 gives the
+results. The reduced revision of run release-2 exceeds the skew limit at the
+slow corner.
 
-5.2 Latency in the views
+6.2 Latency in the views
 ------------------------
 
-The clock latency that the views of run final-2 carry is listed below, in ns.
-The model arcs are the rise arcs at zero input transition, and they grow with
-the transition as tabulated in the models. The port register figures come
-from the sign-off's clock check.
+The clock latency that the views of run release-2 carry is listed below, in
+ns. The model arcs are the rise arcs at zero input transition, and they grow
+with the transition as tabulated in the models. The port register figures
+come from the sign-off's clock check.
 
-.. table:: Clock latency of the base revision, run final-2
+.. table:: Clock latency of the base revision, run release-2
 
    ===========================================  ==============  ==============  ==============
    Figure                                       slow            typ             fast
    ===========================================  ==============  ==============  ==============
-   ``clk``, model clock tree path               1.781 to 2.096  1.117 to 1.314  0.760 to 0.886
-   ``bx_clk``, model clock tree path            0.461 to 1.246  0.295 to 0.779  0.202 to 0.517
-   ``clk``, mean arrival at port registers      2.081           1.343           0.935
-   ``bx_clk``, mean arrival at port registers   1.232           0.799           0.554
-   ``clk``, skew over port registers            0.163           0.109           0.074
-   ``bx_clk``, skew over port registers         0.646           0.414           0.283
+   ``clk``, model clock tree path               1.696 to 2.148  1.067 to 1.343  0.725 to 0.907
+   ``bx_clk``, model clock tree path            0.600 to 1.384  0.373 to 0.865  0.248 to 0.572
+   ``clk``, mean arrival at port registers      2.094           1.351           0.941
+   ``bx_clk``, mean arrival at port registers   1.329           0.848           0.577
+   ``clk``, skew over port registers            0.262           0.162           0.102
+   ``bx_clk``, skew over port registers         0.639           0.409           0.279
    ===========================================  ==============  ==============  ==============
 
 The model arcs carry neither the derate nor an input driver, and the port
 register figures cover the port registers only, so the two do not compare
 directly.
 
-6 Port timing
+7 Port timing
 =============
 
 The port budgets are given in the Portofino-SF constraints, Section 3. Each
 counts from the mean clock arrival at the block's port registers
-(Section 5.2) and assumes a ``sg13g2_buf_4`` driving every input and 10 fF on
+(Section 6.2) and assumes a ``sg13g2_buf_4`` driving every input and 10 fF on
 every output. An input with a maximum delay of 11.0 ns may therefore settle
 at the pin up to 11.0 ns after that arrival. The minimum delay is 0.0 ns at
 every port, and in mode shift every port but the resets takes 10 ns.
 
-The slack left at the ports in run final-2 is listed below, in ns, read from
+The slack left at the ports in run release-2 is listed below, in ns, read from
 the sign-off's timing reports. Setup slack is at the slow corner in mode
 func. Hold slack is given at each corner, and mode shift gives the same hold
 figures within 1 ps. For an input, hold slack is how much earlier than the
 clock arrival the pin may change. For an output, it is the hold time that the
 chip's receiving path may still ask for beyond its own delay.
 
-.. table:: Port slack of the base revision, run final-2
+.. table:: Port slack of the base revision, run release-2
 
    ====================================  ========  ==========  =========  ========  =========
    Ports                                 Budget    Setup slow  Hold slow  Hold typ  Hold fast
    ====================================  ========  ==========  =========  ========  =========
-   ``pix_data``, ``pix_valid``           11.0 in   +10.698     +0.965     +0.596    +0.377
-   ``str_data``, ``str_valid``           11.0 in   +10.316     +0.945     +0.588    +0.372
-   ``cfg_in_data``, ``cfg_in_valid``,    3.0 in    +1.299      +0.604     +0.342    +0.203
+   ``pix_data``, ``pix_valid``           11.0 in   +10.651     +0.929     +0.576    +0.369
+   ``str_data``, ``str_valid``           11.0 in   +10.813     +0.908     +0.562    +0.355
+   ``cfg_in_data``, ``cfg_in_valid``,    3.0 in    +1.688      +0.423     +0.227    +0.120
    ``cfg_out_ready``
-   ``cfg_in_ready``, ``cfg_out_data``,   3.0 out   +2.914      +0.723     +0.411    +0.242
+   ``cfg_in_ready``, ``cfg_out_data``,   3.0 out   +3.134      +0.802     +0.465    +0.280
    ``cfg_out_valid``
-   ``stub_ready``                        3.4 in    +0.738      +0.654     +0.376    +0.208
-   ``stub_data``, ``stub_valid``         3.4 out   +2.584      +0.501     +0.293    +0.180
-   ``scan_in``                           func in   +3.465      +0.321     +0.169    +0.076
-   ``scan_out``                          func out  +3.582      +0.551     +0.313    +0.185
+   ``stub_ready``                        3.4 in    +0.837      +0.343     +0.189    +0.095
+   ``stub_data``, ``stub_valid``         3.4 out   +2.332      +0.499     +0.289    +0.178
+   ``scan_in``                           func in   +3.906      +0.352     +0.193    +0.101
+   ``scan_out``                          func out  +3.534      +0.581     +0.338    +0.204
    ====================================  ========  ==========  =========  ========  =========
 
 The scan ports take a quarter of their chain's clock period in func (1.875 ns
@@ -325,7 +387,7 @@ constant in both modes and are not timed at the port. The reset pins are
 asynchronous, with a bound of 7.5 ns inside the block and no hold or removal
 check at the port.
 
-7 Resets
+8 Resets
 ========
 
 Both resets are active low, assert asynchronously and release through a
@@ -364,7 +426,7 @@ synchronizer releases, so configuration need not wait for the bank clear.
 With ``test_mode`` high and ``scan_en`` low, both resets act and release
 without their synchronizers (Portofino-SF interface, Section 8.3).
 
-8 Scan
+9 Scan
 ======
 
 The block has eight scan chains, stitched by ``flow/scan_stitch.tcl`` after
@@ -373,19 +435,19 @@ the first global placement. Chain *n* runs from ``scan_in[n]`` to
 latch. The chains are listed below. The reduced revision is laid out from
 the stitched netlist of the base revision and has the same chains.
 
-.. table:: Scan chains, run final-2
+.. table:: Scan chains, run release-2
 
    =====  ======  ==========  =====
    Chain  Domain  Clock       Flops
    =====  ======  ==========  =====
    0      bunch   ``bx_clk``  1271
    1      bunch   ``bx_clk``  1272
-   2      core    ``clk``     1289
-   3      core    ``clk``     1290
-   4      core    ``clk``     1289
-   5      core    ``clk``     1290
-   6      core    ``clk``     1289
-   7      core    ``clk``     1290
+   2      core    ``clk``     1217
+   3      core    ``clk``     1217
+   4      core    ``clk``     1217
+   5      core    ``clk``     1217
+   6      core    ``clk``     1217
+   7      core    ``clk``     1218
    =====  ======  ==========  =====
 
 Shift is entered with ``test_mode`` and ``scan_en`` at 1 and both resets
@@ -399,10 +461,10 @@ line ``chain N DOMAIN LENGTH`` for each chain, followed by its flops from
 ``scan_in[N]`` to ``scan_out[N]``. The file of the base layout serves both
 revisions, and it is not part of the views. ``make scan-check`` shifts a
 pattern through every chain of the routed netlist (``tests/scan``), and it
-passed on the netlist of run final-2.
+passed on the netlists of both revisions in run release-2.
 
-9 SRAM settings
-===============
+10 SRAM settings
+================
 
 The ten banks are instances of ``RM_IHPSG13_2P_256x32_c2_bm_bist`` in
 ``rtl/bank.sv``, with port A writing and port B reading. Their tied pins are
@@ -423,57 +485,70 @@ listed below.
 
 The chip has no access to the BIST ports.
 
-10 Measured figures
+11 Measured figures
 ===================
 
-The main figures of each revision are listed below. Those of the base
-revision come from run final-2 (Routed layouts and sign-off, Section 4), and
-those of the reduced revision from run red-2 (Reduced-outline revision,
-Section 5).
+The main figures of each revision in run release-2 are listed below. They
+were read from the sign-off report of each revision (``report.json``) and
+from the logs of the project's clock and utilization checks.
 
 .. table:: Measured figures
 
    ================================  ========================  ========================
-   Figure                            Base, run final-2         Reduced, run red-2
+   Figure                            Base                      Reduced
    ================================  ========================  ========================
-   sign-off                          SIGNOFF PASS              all checks passed but
-                                                               the first record
-   setup slack, func, slow           +0.475 ns                 +0.549 ns
-   setup slack, shift, slow          +2.191 ns                 +2.393 ns
-   hold slack, worst corner          +0.058 ns (fast)          +0.028 ns (fast)
-   utilization, final                51.70%                    54.68%
-   static drop, VDD / VSS            0.15% / 0.10%             0.16% / 0.11%
-   insertion delay, slow / fast      2.348 ns / 1.048 ns       2.332 ns / 1.050 ns
-   clock skew, slow / fast           0.336 ns / 0.148 ns       0.396 ns / 0.178 ns
-   power, sign-off workload          79.8 mW                   78.3 mW
+   sign-off                          SIGNOFF PASS              SIGNOFF PASS
+   setup slack, func, slow           +0.534 ns                 +0.396 ns
+   setup slack, shift, slow          +2.347 ns                 +2.104 ns
+   hold slack, worst corner          +0.042 ns (fast)          +0.018 ns (fast)
+   utilization, final                49.50%                    52.94%
+   static drop, VDD / VSS            0.12% / 0.10%             0.10% / 0.10%
+   insertion delay, slow / fast      2.414 ns / 1.071 ns       2.683 ns / 1.184 ns
+   clock skew, slow / fast           0.492 ns / 0.211 ns       0.676 ns / 0.273 ns
+   project clock check               passed                    failed, slow skew
+   power, sign-off workload          65.7 mW                   65.9 mW
    ================================  ========================  ========================
 
-The reduced revision's worst hold path at the fast corner starts at the
-port ``scan_in[4]`` (+0.028 ns into a scan input of ``g_bank[8]``), so its
-hold margin at that port is smaller than the base's.
+The reduced revision's worst hold path at the fast corner ends at an SRAM
+data input (+0.018 ns into ``A_DIN[25]`` of ``g_bank[6]``, in both modes).
+The port ``scan_in[4]``, where the worst hold path of release 1.0 started,
+now has +0.217 ns into a scan input of ``g_bank[8]``.
 
-11 Known limits
+The clock skew of the reduced revision at the slow corner exceeds the limit
+of 0.6 ns (Section 6.1), in both modes, so the project's clock check failed
+on it and ``make signoff`` ended with an error. Every other check of run
+release-2 passed, the sign-off's own clock checks of the port registers
+included.
+
+12 Known limits
 ===============
 
 The limits below are known and stay open.
 
-1. The block has 53,666 synthesized cells against the 32,000 first planned.
-   The miss stands in ``signoff/pending`` with a corrected plan of about
-   54,000 cells.
+1. The block has 45,636 synthesized cells against the 32,000 first planned.
+   The miss stands in ``signoff/pending``. The goal of release 1.1, at most
+   46,000 cells, is met.
 2. The slow and fast parasitics are scaled copies of the nominal extraction
-   (Section 3.2), not extractions at those corners.
+   (Section 4.2), not extractions at those corners.
 3. The bunch clock tree is the flow's own. Its skew is judged only by the
    sign-off's clock checks, and the skew over its port registers at the slow
-   corner (Section 5.2) uses most of the 0.7485 ns that the sign-off allows.
+   corner (Section 6.2) uses most of the 0.7485 ns that the sign-off allows.
 4. Scan capture (``test_mode`` 1, ``scan_en`` 0) has no constraints and was
    not timed. No test patterns were generated, the banks are outside the
    chains, and the chain file is not part of the views.
 5. The hold slack of ``pix_valid`` and ``str_valid`` at the port was not
-   read (Section 6).
-6. The static drop holds for the chip strap pitch of Section 4.3 only.
-7. One mutant of each sign-off draw survives (a one-cycle delay of a stale
-   word clear, and a register without reset that is equivalent at the
-   ports), as the Sign-off report excerpts, Section 1, record.
-8. The clock latency and port slack of Sections 5 and 6 are those of the
+   read (Section 7).
+6. The static drop holds for the chip strap pitch of Section 5.3 only.
+7. Two mutants of the release 1.1 sign-off draw survive. Mutant 26 delays
+   the clear of a stale word by a cycle or more, which changes timing only.
+   Mutant 109 holds ``flush`` at 0 in the clear of the window's
+   ``word_valid``, which only a flush of one cycle could show, and no reset
+   gives one. A third survivor, 104 (``clear_seq`` never reset), is proved
+   equal by ``make mutant-proof``. The reasons are given in
+   ``tests/mutants/README.rst``.
+8. The clock latency and port slack of Sections 6 and 7 are those of the
    base revision. The reduced revision's own stand in its views and its run
    record.
+9. The core clock skew of the reduced revision at the slow corner is
+   0.676 ns in run release-2, over the 0.6 ns limit of Section 6.1, and the
+   project's clock check fails on it.
