@@ -46,6 +46,8 @@ stage did not produce the figure.
    final-4      5b57449    routed, slack+elec.      +0.534    0.000     +0.042  0          0      45,646       1,101,636
    red-3        5b57449    reduced, routed          -         -         -       0          -      45,646       1,133,844
    red-4        9f372ec    reduced, no WLM repair   +0.396    0.000     +0.018  0          0      45,646       1,111,346
+   release-2    695a923    make signoff, base       +0.534    0.000     +0.042  0          0      45,636       1,101,404
+   release-2    695a923    make signoff, reduced    +0.396    0.000     +0.018  0          0      45,636       1,111,033
    ===========  =========  =======================  ========  ========  ======  =========  =====  ===========  ==================
 
 The records below give the reasons.
@@ -79,8 +81,14 @@ are the synthesis trials of ``area_plan.rst`` (Section 4), on top of commit
 b45fe56. Run area-1 (``*``) is the flow of commit 5b57449 on the netlist of
 release 1.0. The routed runs named ``slack+elec.`` were judged by
 ``signoff run --only slack,electrical,clocks`` (and ``frozen`` for red-4),
-not by a whole sign-off. Runs final-3 to red-4 are on the RTL of commit
-c0fd783.
+not by a whole sign-off. Runs final-3 to release-2 are on the RTL of commit
+c0fd783. Run release-2 (``release_1_1.rst``) is ``make signoff`` with
+``--record`` on a clean checkout; its reduced layout is identical in area and
+slack to red-4, and its reduced core-clock skew (0.676 ns at the slow
+corner) failed the project's clock check. The standard-cell areas of
+final-3 to red-4 were summed from the final DEF with the Liberty areas,
+antenna cells included, and lie 230 to 320 um2 above the sign-off's own
+figure of the same layout.
 
 Run release-1 is ``make signoff REDUCED_SIGNOFF_ARGS=--record`` on a clean
 checkout of commit deacab2 with an empty build folder, in 97 minutes on
