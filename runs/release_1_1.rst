@@ -171,5 +171,9 @@ slew, passed.
 ==============
 
 ``signoff run --release`` ran on both configurations in the same checkout
-after the record of release-2 was committed there; Section 6 of the README
-gives the verdicts.
+after the record of release-2 was committed there: ``SIGNOFF PASS
+portofino: 29 passed`` (35 min, record 19 of 19) and ``SIGNOFF PASS
+portofino_reduced: 30 passed`` (31 min). The release runs leave out the
+kit's extra DRC rules above 10,000 cells; the runs of release-2 ran all 862
+and passed. These verdicts do not cover the project's own clock check, which
+the reduced revision fails (Section 4).
