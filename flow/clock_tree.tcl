@@ -209,8 +209,29 @@ foreach iterm $sinks {
 
 # A tap with only a few sinks gets no leaf buffers, so its sinks would see
 # the clock a leaf tree ahead of the rest. They move to the nearest tap that
-# has enough sinks to get a tree.
-variable min_sinks [expr {2 * $::env(CTS_CLUSTER_SIZE)}]
+# has enough sinks to get a tree, but only where that tap lies within
+# CTS_SPARSE_MOVE_LIMIT (um) of the sink. A farther tap would hang the sink
+# on a long branch of that tap's tree: in run release-2 the reduced
+# revision's three record gates of the strip window moved 640 um across a
+# macro row, got two weak tree levels of their own, and their 54 flops came
+# out 0.33 ns after the other gated flops at the slow corner. A sink with no
+# served tap that near stays on its own tap.
+variable min_sinks  [expr {2 * $::env(CTS_CLUSTER_SIZE)}]
+variable move_limit [expr {$::env(CTS_SPARSE_MOVE_LIMIT) * $dbu}]
+
+proc distance_to {iterm net taps kind} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  foreach tap $taps {
+    if {[lindex $tap $kind] eq $net} {
+      return [expr {abs($x - [lindex $tap 0]) + abs($y - [lindex $tap 1])}]
+    }
+  }
+  utl::error FLW 906 "Net [$net getName] is not a tap."
+}
+
 foreach kind {2 3} {
   set sparse {}
   set served {}
@@ -226,8 +247,15 @@ foreach kind {2 3} {
   foreach net $sparse {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
+      set target [nearest_net $iterm $served]
+      set distance [distance_to $iterm $target $served $kind]
+      if {$distance > $move_limit} {
+        utl::info FLW 907 [format "Sink %s stays on the sparse tap %s: nearest served tap %.0f um away" \
+          [$iterm getName] [$net getName] [expr {double($distance) / $dbu}]]
+        continue
+      }
       $iterm disconnect
-      $iterm connect [nearest_net $iterm $served]
+      $iterm connect $target
       utl::info FLW 905 "Sink [$iterm getName] moved off the sparse tap [$net getName]"
     }
   }

@@ -100,6 +100,7 @@ export CTS_SPINE_LEVELS  = 3
 export CTS_CLUSTER_SIZE  = 8
 export CTS_LEAF_SKEW     = 0.1
 export CTS_GATE_ADVANCE  = 3
+export CTS_SPARSE_MOVE_LIMIT = 400
 export PRE_CTS_TCL       = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL      = $(FLOW_DIR)/post_cts.tcl
 export CTS_SDC_FILE      = $(SDC_FILE)
