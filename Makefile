@@ -34,6 +34,9 @@ include tests/mutants/mutants.mk
 # rerun on a change of content and never on a change of date alone.
 build/stamp/%.sha: FORCE
 	@mkdir -p $(@D)
+	@for f in $(sort $(STAMP_$*)); do \
+	  [ -r $$f ] || { echo "stamp $*: input $$f is missing" >&2; exit 2; }; \
+	done
 	@new=$@.$$$$; { cat $(sort $(STAMP_$*)); echo $(STAMP_VARS_$*); } | sha256sum > $$new; \
 	  cmp -s $$new $@ && rm $$new || mv $$new $@
 
@@ -45,6 +48,11 @@ STAMP_VARS_synth := LANES=$(LANES)
 STAMP_place := $(SYN_DIR)/portofino.v flow/config.mk constraints/portofino.sdc tools/flow.mk \
                $(addprefix flow/,outline.tcl scan_swap.tcl floorplan.tcl tracks.tcl pdn.tcl \
                  scan_stitch.tcl clock_tree.tcl post_cts.tcl report_placed.tcl macro_ties.tcl)
+
+# A stamp hashes generated inputs, so those are built first. Hashed before
+# they existed, the stamp changed again once they did, and the next make
+# laid the design out a second time.
+build/stamp/place.sha: $(SYN_DIR)/portofino.v
 
 # ---------------------------------------------------------------------------
 # Layout through placement

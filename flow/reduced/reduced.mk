@@ -21,6 +21,10 @@ STAMP_reduced := $(SCAN_INSERTED) $(REDUCED_CONFIG) flow/config.mk constraints/p
                  $(addprefix flow/,floorplan.tcl tracks.tcl pdn.tcl clock_tree.tcl post_cts.tcl report_placed.tcl \
                    macro_ties.tcl)
 
+# The scan-inserted netlist is built before its hash is taken (see the
+# stamps in the Makefile).
+build/stamp/reduced.sha: $(SCAN_INSERTED)
+
 .PHONY: reduced-floorplan reduced-place reduced-final reduced-pins reduced-pins-floorplan reduced-pins-bad \
         reduced-pins-release reduced-pins-release-floorplan reduced-utilization reduced-clock-check \
         reduced-power-sources reduced-check-floorplan reduced-check-final reduced-signoff reduced-ci \
