@@ -3,33 +3,33 @@ portofino,bench_dropped,0
 portofino,bench_lookups_per_cycle,1.804
 portofino,bench_steady_end_ns,54379
 portofino,bench_steady_start_ns,6229
-portofino,cell_area_um2,1.1014e+06
+portofino,cell_area_um2,1.10536e+06
 portofino,core_area_um2,4.16969e+06
 portofino,die_area_um2,4.26475e+06
 portofino,excepted_endpoints,15732
 portofino,exceptions,8
-portofino,hold_slack_ns,0.042059
+portofino,hold_slack_ns,0.051109
 portofino,max_delays_ns,7.5
 portofino,period_ns,7.5
-portofino,power_mw,65.6511
-portofino,setup_slack_ns,0.534149
+portofino,power_mw,65.7206
+portofino,setup_slack_ns,0.465907
 portofino,synth_cells,45636
 portofino,timed_endpoints,55124
-portofino,wire_length_um,4.38101e+06
+portofino,wire_length_um,4.37969e+06
 portofino_reduced,bench_dropped,0
 portofino_reduced,bench_lookups_per_cycle,1.804
 portofino_reduced,bench_steady_end_ns,54379
 portofino_reduced,bench_steady_start_ns,6229
-portofino_reduced,cell_area_um2,1.11103e+06
+portofino_reduced,cell_area_um2,1.10056e+06
 portofino_reduced,core_area_um2,3.91741e+06
 portofino_reduced,die_area_um2,4.0085e+06
 portofino_reduced,excepted_endpoints,15732
 portofino_reduced,exceptions,8
-portofino_reduced,hold_slack_ns,0.017726
+portofino_reduced,hold_slack_ns,0.038464
 portofino_reduced,max_delays_ns,7.5
 portofino_reduced,period_ns,7.5
-portofino_reduced,power_mw,65.9006
-portofino_reduced,setup_slack_ns,0.396294
+portofino_reduced,power_mw,65.8286
+portofino_reduced,setup_slack_ns,0.3192
 portofino_reduced,synth_cells,45636
 portofino_reduced,timed_endpoints,55124
-portofino_reduced,wire_length_um,4.52157e+06
+portofino_reduced,wire_length_um,4.50752e+06
