@@ -11,17 +11,16 @@ Portofino-SF integration notes
 
 Portofino-SF finds the pixel-strip stubs of one sensor half. It is one flat
 cell, ``portofino``, in IHP SG13G2 with ten ``RM_IHPSG13_2P_256x32_c2_bm_bist``
-SRAM banks and 45,636 synthesized cells (release 1.1, run release-2). Its
+SRAM banks and 45,636 synthesized cells (release 1.1, run release-3). Its
 ports, formats, registers and resets are specified in the Portofino-SF
 interface, and its floorplan and clocking in the Portofino-SF implementation
 plan.
 
 The block is delivered in two revisions, both laid out from one frozen
 scan-inserted netlist with the same constraints. Release 1.1 of both
-revisions and their views was built in run release-2, a ``make signoff`` of
-commit 695a923 on a clean checkout with an empty build folder. Both
-revisions passed their sign-off, and the reduced revision failed one project
-check (Section 11). The reduced revision gives up a strip along the east
+revisions and their views was built in run release-3, a ``make signoff`` of
+commit aa1655d on a clean checkout with an empty build folder. Both
+revisions passed their sign-off and every project check (Section 11). The reduced revision gives up a strip along the east
 edge to the output formatter. Its strip is 6% of the base width (174.47 um)
 rounded up to whole 0.48 um sites, which is 364 sites or 174.72 um (6.01%).
 The two revisions are compared below.
@@ -43,7 +42,7 @@ The two revisions are compared below.
    SRAM banks                  Section 5.1                 base positions
    supply pins                 Section 5.3                 recomputed for the outline
    scan chains                 Section 9                   base chains
-   placement, tree, routing    run release-2               redone in run release-2
+   placement, tree, routing    run release-3               redone in run release-3
    views                       ``build/views/base/``       ``build/views/reduced/``
    ==========================  ==========================  ==========================
 
@@ -65,13 +64,16 @@ synthesized netlist holds 45,636 cells instead of 53,666.
 The base outline is frozen at the core of release 1.0 (``CORE_SIZE`` in
 ``flow/config.mk``), so the base starts at 47.11% utilization instead of
 49%. The reduced floorplan no longer repairs the frozen netlist on wire-load
-models. Both revisions and their views were rebuilt from commit 695a923 in
-run release-2. The effect on what the chip receives is listed below.
+models. A sparse tap of the clock tree keeps its gates when no served tap
+lies within 400 um, so that no gate hangs on a long branch of another tap's
+tree (this held the reduced skew of an earlier build, run release-2, at
+0.676 ns). Both revisions and their views were rebuilt from commit aa1655d
+in run release-3. The effect on what the chip receives is listed below.
 
 .. table:: Release 1.1 against release 1.0
 
    ================================  =======  ==============================================
-   Item                              Changed  Release 1.1, run release-2
+   Item                              Changed  Release 1.1, run release-3
    ================================  =======  ==============================================
    netlist                           yes      45,636 synthesized cells instead of 53,666
    timing models                     yes      new arcs and checks, clock tree path arcs in
@@ -96,8 +98,8 @@ The pins of both revisions, supply pins included, were checked against the
 pin tables of release 1.0 (``flow/pins/release_1_0_base.csv`` and
 ``flow/pins/release_1_0_reduced.csv``) by ``make pins-release`` and
 ``make reduced-pins-release``, which ``make signoff`` runs. Every figure
-below that release 1.1 changes is that of run release-2, and the figures
-that did not change were checked on run release-2.
+below that release 1.1 changes is that of run release-3, and the figures
+that did not change were checked on run release-3.
 
 3 Choosing a revision
 =====================
@@ -158,7 +160,7 @@ none. The chip joins the block's supplies in the layout only.
 check refusing an abstract without the pin ``stub_valid``, a fast model
 written at the slow corner and the nominal SPEF given as the slow one. The
 individual checks are listed in the Portofino-SF layout, Section 7.5. On the
-views of run release-2 the check passed for both revisions and refused all
+views of run release-3 the check passed for both revisions and refused all
 three faulty copies of each.
 
 4.2 Corners
@@ -199,11 +201,11 @@ applied to the block's delay arcs and not to its checks. The clock tree of
 chip with the block's netlist and SPEF. They are written from the routed
 database with all three corners loaded, and each port delay counts from the
 clock pin of one register near the mean clock arrival (``-reference_pin``).
-In the base views of run release-2 that register is
-``u_framer.g_buffer[0].g_place[8].row_stub[12]`` for the ``clk`` ports and
+In the base views of run release-3 that register is
+``u_framer.g_buffer[0].g_place[0].row_stub[6]`` for the ``clk`` ports and
 ``u_pix_fifo.g_word[1].word[122]`` for the ``bx_clk`` ports. The reduced
 views name registers of their own layout
-(``u_framer.g_buffer[1].g_place[41].row_stub[0]`` and
+(``u_framer.g_buffer[0].g_place[6].row_stub[0]`` and
 ``u_pix_fifo.g_word[6].word[96]``). The driving cell is written without a
 library, so that a session of one corner can read the files.
 
@@ -218,7 +220,7 @@ from the west and east edges and 11.34 um from the south and north edges in
 both revisions. The ten SRAM banks stand in four rows, placed as R0 or MX
 only, at the same positions in both revisions. The eastmost banks (2 and 9)
 end at x = 2722.67 um, west of the reduced core edge at 2723.04 um. The bank
-positions were checked unchanged in run release-2.
+positions were checked unchanged in run release-3.
 
 5.2 Signal pins
 ---------------
@@ -240,7 +242,7 @@ The signal pins are grouped by edge as listed below.
 Every west, north and south pin of the reduced revision keeps its base
 position, layer and shape. The east pins keep their y and their order and
 move to the new east edge. The table below is written by ``doc/pin_table.py``
-from the final DEF of run release-2 with the command below, and it is the
+from the final DEF of run release-3 with the command below, and it is the
 same as that of release 1.0::
 
    python3 doc/pin_table.py build/flow/results/ihp-sg13g2/portofino/base/6_final.def \
@@ -259,7 +261,7 @@ is joined to ``VDD`` inside the block. The supply pins of the base revision
 are listed below. Those of the reduced revision are recomputed for its
 outline and stand in its abstract.
 
-.. table:: Supply pins of the base revision, run release-2
+.. table:: Supply pins of the base revision, run release-3
 
    ====  ======  ===================  ===================================
    Net   Straps  Centres x (um)       y (um)
@@ -279,7 +281,7 @@ into the ``[power]`` table at the end of the sign-off configuration, and
 revision has 304 feed points on VDD and 273 on VSS, and the reduced revision
 has 288 and 252 by the same rule on its own pins. These counts and the whole
 supply grid of both final DEFs were checked unchanged from release 1.0 in run
-release-2. The static drop in Section 11 rests on these feed points. A chip
+release-3. The static drop in Section 11 rests on these feed points. A chip
 grid of another pitch or offset was not analysed.
 
 5.4 Layers
@@ -290,7 +292,7 @@ and for the supply rails, and the supply grid adds Metal5 and TopMetal1. The
 abstract obstructs Metal1 to TopMetal1 over the whole block, so the chip
 reaches each signal pin at the edge on its own layer and crosses the block
 on TopMetal2 only. TopMetal2 belongs to the chip, for its supply straps and
-any routes over the block. The sign-offs of run release-2 report no signal
+any routes over the block. The sign-offs of run release-3 report no signal
 wire on TopMetal1 or TopMetal2 in either revision.
 
 6 Clocks
@@ -314,28 +316,28 @@ Insertion delay from ``clk`` to every sink must be at most 3.0 ns, and skew
 over the flops and SRAM clock pins at most 0.6 ns, at every corner. The
 project's clock report measures both on the sign-off's extracted parasitics,
 with the derate and input drive of the constraints, and Section 11 gives the
-results. The reduced revision of run release-2 exceeds the skew limit at the
-slow corner.
+results. Both revisions meet both limits at every corner in run
+release-3.
 
 6.2 Latency in the views
 ------------------------
 
-The clock latency that the views of run release-2 carry is listed below, in
+The clock latency that the views of run release-3 carry is listed below, in
 ns. The model arcs are the rise arcs at zero input transition, and they grow
 with the transition as tabulated in the models. The port register figures
 come from the sign-off's clock check.
 
-.. table:: Clock latency of the base revision, run release-2
+.. table:: Clock latency of the base revision, run release-3
 
    ===========================================  ==============  ==============  ==============
    Figure                                       slow            typ             fast
    ===========================================  ==============  ==============  ==============
-   ``clk``, model clock tree path               1.696 to 2.148  1.067 to 1.343  0.725 to 0.907
-   ``bx_clk``, model clock tree path            0.600 to 1.384  0.373 to 0.865  0.248 to 0.572
-   ``clk``, mean arrival at port registers      2.094           1.351           0.941
-   ``bx_clk``, mean arrival at port registers   1.329           0.848           0.577
-   ``clk``, skew over port registers            0.262           0.162           0.102
-   ``bx_clk``, skew over port registers         0.639           0.409           0.279
+   ``clk``, model clock tree path               1.693 to 2.147  1.070 to 1.354  0.732 to 0.921
+   ``bx_clk``, model clock tree path            0.601 to 1.386  0.374 to 0.866  0.249 to 0.573
+   ``clk``, mean arrival at port registers      2.090           1.351           0.941
+   ``bx_clk``, mean arrival at port registers   1.333           0.851           0.580
+   ``clk``, skew over port registers            0.257           0.160           0.101
+   ``bx_clk``, skew over port registers         0.638           0.411           0.281
    ===========================================  ==============  ==============  ==============
 
 The model arcs carry neither the derate nor an input driver, and the port
@@ -352,28 +354,28 @@ every output. An input with a maximum delay of 11.0 ns may therefore settle
 at the pin up to 11.0 ns after that arrival. The minimum delay is 0.0 ns at
 every port, and in mode shift every port but the resets takes 10 ns.
 
-The slack left at the ports in run release-2 is listed below, in ns, read from
+The slack left at the ports in run release-3 is listed below, in ns, read from
 the sign-off's timing reports. Setup slack is at the slow corner in mode
 func. Hold slack is given at each corner, and mode shift gives the same hold
 figures within 1 ps. For an input, hold slack is how much earlier than the
 clock arrival the pin may change. For an output, it is the hold time that the
 chip's receiving path may still ask for beyond its own delay.
 
-.. table:: Port slack of the base revision, run release-2
+.. table:: Port slack of the base revision, run release-3
 
    ====================================  ========  ==========  =========  ========  =========
    Ports                                 Budget    Setup slow  Hold slow  Hold typ  Hold fast
    ====================================  ========  ==========  =========  ========  =========
-   ``pix_data``, ``pix_valid``           11.0 in   +10.651     +0.929     +0.576    +0.369
-   ``str_data``, ``str_valid``           11.0 in   +10.813     +0.908     +0.562    +0.355
-   ``cfg_in_data``, ``cfg_in_valid``,    3.0 in    +1.688      +0.423     +0.227    +0.120
+   ``pix_data``, ``pix_valid``           11.0 in   +10.634     +0.930     +0.577    +0.370
+   ``str_data``, ``str_valid``           11.0 in   +10.822     +0.907     +0.561    +0.355
+   ``cfg_in_data``, ``cfg_in_valid``,    3.0 in    +1.615      +0.409     +0.218    +0.114
    ``cfg_out_ready``
-   ``cfg_in_ready``, ``cfg_out_data``,   3.0 out   +3.134      +0.802     +0.465    +0.280
+   ``cfg_in_ready``, ``cfg_out_data``,   3.0 out   +3.079      +0.791     +0.461    +0.279
    ``cfg_out_valid``
-   ``stub_ready``                        3.4 in    +0.837      +0.343     +0.189    +0.095
-   ``stub_data``, ``stub_valid``         3.4 out   +2.332      +0.499     +0.289    +0.178
-   ``scan_in``                           func in   +3.906      +0.352     +0.193    +0.101
-   ``scan_out``                          func out  +3.534      +0.581     +0.338    +0.204
+   ``stub_ready``                        3.4 in    +1.127      +0.307     +0.172    +0.088
+   ``stub_data``, ``stub_valid``         3.4 out   +2.373      +0.405     +0.218    +0.123
+   ``scan_in``                           func in   +3.790      +0.354     +0.191    +0.098
+   ``scan_out``                          func out  +3.657      +0.585     +0.342    +0.207
    ====================================  ========  ==========  =========  ========  =========
 
 The scan ports take a quarter of their chain's clock period in func (1.875 ns
@@ -435,7 +437,7 @@ the first global placement. Chain *n* runs from ``scan_in[n]`` to
 latch. The chains are listed below. The reduced revision is laid out from
 the stitched netlist of the base revision and has the same chains.
 
-.. table:: Scan chains, run release-2
+.. table:: Scan chains, run release-3
 
    =====  ======  ==========  =====
    Chain  Domain  Clock       Flops
@@ -461,7 +463,7 @@ line ``chain N DOMAIN LENGTH`` for each chain, followed by its flops from
 ``scan_in[N]`` to ``scan_out[N]``. The file of the base layout serves both
 revisions, and it is not part of the views. ``make scan-check`` shifts a
 pattern through every chain of the routed netlist (``tests/scan``), and it
-passed on the netlists of both revisions in run release-2.
+passed on the netlists of both revisions in run release-3.
 
 10 SRAM settings
 ================
@@ -488,7 +490,7 @@ The chip has no access to the BIST ports.
 11 Measured figures
 ===================
 
-The main figures of each revision in run release-2 are listed below. They
+The main figures of each revision in run release-3 are listed below. They
 were read from the sign-off report of each revision (``report.json``) and
 from the logs of the project's clock and utilization checks.
 
@@ -498,27 +500,23 @@ from the logs of the project's clock and utilization checks.
    Figure                            Base                      Reduced
    ================================  ========================  ========================
    sign-off                          SIGNOFF PASS              SIGNOFF PASS
-   setup slack, func, slow           +0.534 ns                 +0.396 ns
-   setup slack, shift, slow          +2.347 ns                 +2.104 ns
-   hold slack, worst corner          +0.042 ns (fast)          +0.018 ns (fast)
-   utilization, final                49.50%                    52.94%
-   static drop, VDD / VSS            0.12% / 0.10%             0.10% / 0.10%
-   insertion delay, slow / fast      2.414 ns / 1.071 ns       2.683 ns / 1.184 ns
-   clock skew, slow / fast           0.492 ns / 0.211 ns       0.676 ns / 0.273 ns
-   project clock check               passed                    failed, slow skew
-   power, sign-off workload          65.7 mW                   65.9 mW
+   setup slack, func, slow           +0.466 ns                 +0.319 ns
+   setup slack, shift, slow          +2.544 ns                 +2.539 ns
+   hold slack, worst corner          +0.051 ns (fast)          +0.038 ns (fast)
+   utilization, final                49.60%                    52.67%
+   static drop, VDD / VSS            0.14% / 0.11%             0.13% / 0.10%
+   insertion delay, slow / fast      2.398 ns / 1.088 ns       2.352 ns / 1.057 ns
+   clock skew, slow / fast           0.474 ns / 0.218 ns       0.414 ns / 0.189 ns
+   project clock check               passed                    passed
+   power, sign-off workload          65.7 mW                   65.8 mW
    ================================  ========================  ========================
 
 The reduced revision's worst hold path at the fast corner ends at an SRAM
-data input (+0.018 ns into ``A_DIN[25]`` of ``g_bank[6]``, in both modes).
+data input (+0.038 ns into ``A_DIN[27]`` of ``g_bank[6]``, in both modes).
 The port ``scan_in[4]``, where the worst hold path of release 1.0 started,
-now has +0.217 ns into a scan input of ``g_bank[8]``.
-
-The clock skew of the reduced revision at the slow corner exceeds the limit
-of 0.6 ns (Section 6.1), in both modes, so the project's clock check failed
-on it and ``make signoff`` ended with an error. Every other check of run
-release-2 passed, the sign-off's own clock checks of the port registers
-included.
+now has +0.173 ns into a scan input of ``g_bank[8]``. Every check of run
+release-3 passed, the project's clock check and the sign-off's own clock
+checks of the port registers included.
 
 12 Known limits
 ===============
@@ -549,6 +547,3 @@ The limits below are known and stay open.
 8. The clock latency and port slack of Sections 6 and 7 are those of the
    base revision. The reduced revision's own stand in its views and its run
    record.
-9. The core clock skew of the reduced revision at the slow corner is
-   0.676 ns in run release-2, over the 0.6 ns limit of Section 6.1, and the
-   project's clock check fails on it.
