@@ -48,6 +48,10 @@ stage did not produce the figure.
    red-4        9f372ec    reduced, no WLM repair   +0.396    0.000     +0.018  0          0      45,646       1,111,346
    release-2    695a923    make signoff, base       +0.534    0.000     +0.042  0          0      45,636       1,101,404
    release-2    695a923    make signoff, reduced    +0.396    0.000     +0.018  0          0      45,636       1,111,033
+   clk-1        aa1655d    sparse-tap limit, base   +0.80     0.00      -       0          -      45,636       -
+   clk-1        aa1655d    sparse-tap limit, red.   +0.76     0.00      -       0          -      45,636       -
+   release-3    aa1655d    make signoff, base       +0.466    0.000     +0.051  0          0      45,636       1,105,356
+   release-3    aa1655d    make signoff, reduced    +0.319    0.000     +0.038  0          0      45,636       1,100,564
    ===========  =========  =======================  ========  ========  ======  =========  =====  ===========  ==================
 
 The records below give the reasons.
@@ -69,8 +73,8 @@ The records below give the reasons.
    ``release_1_1.rst``              release 1.1: layouts, sign-off, paths asked about
    ===============================  ==================================================
 
-``placed.png`` is the placed layout of run place-2 and ``routed.png`` the
-routed layout of final-2 (``make picture-final``). Run cts-1 took the
+``placed.png`` is the placed layout of run place-2 (``routed.png`` showed
+final-2 until release-3). Run cts-1 took the
 placement of place-2 through the plan's clock tree and global route; its hold
 figure is the worse of the two corners. Run final-2 is ``make signoff`` on a
 clean checkout, from synthesis to the GDS and every check; its layout is
@@ -90,6 +94,15 @@ final-3 to red-4 were summed from the final DEF with the Liberty areas,
 antenna cells included, and lie 230 to 320 um2 above the sign-off's own
 figure of the same layout.
 
+Runs clk-1 took the placed databases of release-2 through the clock tree
+with the sparse-tap limit of commit aa1655d, routing and the GDS; their
+figures are the flow's own final report (setup on the router's wire
+estimate, no hold violation reported), and their core-clock skew on the
+global routes is in ``release_1_1.rst``, Section 4.1. Run release-3 is
+``make signoff`` with ``--record`` on a clean checkout of aa1655d (116 min,
+every check passed); it is release 1.1 (``release_1_1.rst``).
+``routed.png`` and ``routed_reduced.png`` are its final layouts.
+
 Run release-1 is ``make signoff REDUCED_SIGNOFF_ARGS=--record`` on a clean
 checkout of commit deacab2 with an empty build folder, in 97 minutes on
 eight cores. It built the base revision from synthesis and the reduced
@@ -103,6 +116,5 @@ Its base DEF is identical to that of final-2 and its reduced DEF to that of
 red-2 (same hashes), and the start netlist had the hash of red-2. The
 reduced sign-off wrote the revision's first row of ``runs/signoff.csv``
 (``record`` is therefore not applicable there); the base row of final-2 was
-compared and passed. ``routed_reduced.png`` is the reduced layout of red-2
-(``make reduced-picture``), the same as that of release-1. The release
+compared and passed. The release
 verdicts (``signoff run --release``) are in ``reduced.rst``, Section 6.
