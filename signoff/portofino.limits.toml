@@ -97,5 +97,5 @@ figure = "synth_cells"               # area recovery: 14% under the 53,666 cells
 max    = 46000
 
 [[goal]]
-figure = "cell_area_um2"             # area recovery: standard cells of the final layout, 6% under 1,193,120 um2
-max    = 1120000
+figure = "cell_area_um2"             # standard cells of the final layout, spare cells included: 1,105,356 um2 of release 1.1 plus at most 2% for spares and 0.7% for repair
+max    = 1135000
