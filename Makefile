@@ -47,7 +47,9 @@ STAMP_VARS_synth := LANES=$(LANES)
 # that config.mk names, so a change to a report script reruns no layout.
 STAMP_place := $(SYN_DIR)/portofino.v flow/config.mk constraints/portofino.sdc tools/flow.mk \
                $(addprefix flow/,outline.tcl scan_swap.tcl floorplan.tcl tracks.tcl pdn.tcl \
-                 scan_stitch.tcl clock_tree.tcl post_cts.tcl report_placed.tcl macro_ties.tcl)
+                 scan_stitch.tcl clock_tree.tcl post_cts.tcl report_placed.tcl macro_ties.tcl spares.tcl \
+                 layer_rc.tcl final_corners.tcl scale_spef.py sram_hold.tcl \
+                 sram_hold_repair.tcl) tools/repair_args.tcl
 
 # A stamp hashes generated inputs, so those are built first. Hashed before
 # they existed, the stamp changed again once they did, and the next make
@@ -204,6 +206,11 @@ check-floorplan-bad: $(PLACED_DEF)
 	  CHECK_DEF=$(CURDIR)/$(PLACED_DEF) CORE_SIZE="2887.20 1443.96"
 	grep "core 2887.68 x 1443.96 um, the frozen outline is 2887.20 x 1443.96 um" \
 	  build/flow/logs/ihp-sg13g2/portofino/base/check_bad_core.log
+	python3 flow/break_spare.py $(PLACED_DEF) build/flow/bad/spare_in_logic.def
+	! $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_bad_spare \
+	  CHECK_DEF=$(CURDIR)/build/flow/bad/spare_in_logic.def
+	grep "pins of spare flops are wired into the logic" \
+	  build/flow/logs/ihp-sg13g2/portofino/base/check_bad_spare.log
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
@@ -276,7 +283,8 @@ model:
 test: ci
 
 ci: mutants mutant-proof mutant-proof-bad synth place placed-checks pins-release-placed pins-release-bad \
-    equiv-placed scan-check scan-check-bad reset-check reset-check-bad reduced-ci
+    equiv-placed scan-check scan-check-bad reset-check reset-check-bad reduced-ci \
+    eco-config-check eco-config-bad
 
 clean:
 	rm -rf build/syn build/flow build/reduced build/views build/stamp build/signoff
@@ -286,3 +294,9 @@ clean:
 # ---------------------------------------------------------------------------
 
 include flow/reduced/reduced.mk
+
+# ---------------------------------------------------------------------------
+# Metal-only ECO of the base revision
+# ---------------------------------------------------------------------------
+
+include flow/eco/eco.mk

@@ -135,6 +135,7 @@ set placed      0
 set cells       {}
 set macros      {}
 set registers   {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
@@ -149,7 +150,9 @@ foreach inst [$block getInsts] {
       incr placed
     }
   }
-  if {[is_register $master]} {
+  if {[is_register $master] && [string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+  } elseif {[is_register $master]} {
     lappend registers $inst
   }
 }
@@ -527,6 +530,25 @@ foreach inst $registers {
 if {$plain > 0} {
   violation "$plain registers are not scan flops, such as $example_plain"
 }
+
+# Spare flops (spare_*) stay out of the chains and the clock tree until an
+# ECO uses one: every input on a spare tie net, the output open.
+set spare_wired 0
+foreach inst $spare_flops {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      incr spare_wired
+      set example_spare "[$inst getName] output on [$net getName]"
+    } elseif {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_low_* [$net getName]])} {
+      incr spare_wired
+      set example_spare "[$inst getName]/[[$iterm getMTerm] getName] on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+    }
+  }
+}
+if {$spare_wired > 0} {
+  violation "$spare_wired pins of spare flops are wired into the logic, such as $example_spare"
+}
 if {$stray > 0} {
   violation "$stray scan flops take SCE from elsewhere than scan_en, such as $example_stray"
 }
@@ -602,6 +624,7 @@ puts [format "  utilization   %.2f%%" $utilization]
 puts [format "  macros        %d in %d rows" [llength $macros] [llength $row_keys]]
 puts [format "  registers     %d, %d scan flops, chains %s" \
         [llength $registers] [expr {[llength $registers] - $plain}] $chains]
+puts [format "  spare flops   %d" [llength $spare_flops]]
 if {[info exists chain_lengths] && [llength $chain_lengths] > 0} {
   puts "  chain flops   [join $chain_lengths {, }]"
 }

@@ -34,6 +34,16 @@ export ADDITIONAL_TYP_LIBS  += $(SRAM_DIR)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
 
 export CORNERS = slow fast
 
+# Wire values and the final report follow the sign-off's corners: one
+# nominal extraction model, capacitance scaled to each corner, resistance
+# unchanged (layer_rc.tcl for the estimates, final_corners.tcl for the
+# final extraction).
+export FLOW_PROJECT_DIR      = $(PROJECT_DIR)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+export RC_CAP_SCALE_slow     = 1.12
+export RC_CAP_SCALE_fast     = 0.88
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_corners.tcl
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -85,6 +95,23 @@ export MACRO_TIE_EDGE_HALO          = $(word 2,$(MACRO_PLACE_HALO))
 export SCAN_CHAINS                   = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# Spare cells for metal-only changes, after the full global placement, so
+# that the scan-inserted netlist (the reduced revision's start) has none and
+# each revision lays out the same plan over its own core (runs/spares.rst).
+# A cluster of nine cells and three ties on a grid of about 220 um, and a
+# second one in the eight tiles that hold the most framer, writer and window
+# cells.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_PITCH           = 220
+export SPARE_CELLS           = sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 \
+                               sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_4 \
+                               sg13g2_sdfrbpq_1
+export SPARE_TIE             = sg13g2_tielo
+export SPARE_TIE_FANOUT      = 8
+export SPARE_MACRO_HALO      = $(MACRO_PLACE_HALO)
+export SPARE_DENSE_MODULES   = u_framer u_writer u_window
+export SPARE_DENSE_EXTRA     = 8
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -107,3 +134,20 @@ export CTS_SDC_FILE      = $(SDC_FILE)
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.1
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# With the corners' wire values of layer_rc.tcl, the estimates after the
+# tree and at global route read setup 0.3 to 0.6 ns worse than the extracted
+# layout. A margin of -0.3 ns ends setup repair on ends that the estimate
+# misses by less: with 0 the repair at global route sized 3,753 cells and
+# added 1,284 buffers for 8 such ends (runs/spares.rst).
+export SETUP_SLACK_MARGIN = -0.3
+
+# Hold into the SRAM inputs loses more than other ends from estimate to
+# extraction: the hold repairs after the tree and after global route give
+# those ends 0.06 ns more (sram_hold.tcl, sram_hold_repair.tcl).
+export SRAM_HOLD_UNCERTAINTY = 0.11
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sram_hold_repair.tcl

@@ -77,7 +77,12 @@ set ::clock_tree_built 1
 read_sdc $::env(CTS_SDC_FILE)
 
 estimate_parasitics -placement
-repair_timing_helper
+source [file join [file dirname [info script]] sram_hold.tcl]
+::sram_hold_margin 1
+# Options of the tool's own, if any, come from tools/flow.mk
+set repair_args [expr {[info exists ::env(REPAIR_ARGS_CTS)] ? $::env(REPAIR_ARGS_CTS) : ""}]
+repair_timing_helper {*}$repair_args
+::sram_hold_margin 0
 
 detailed_placement
 check_placement -verbose

@@ -19,8 +19,8 @@ max    = 4008504
 [frozen]
 start  = "build/flow/scan_inserted.def"
 keep   = ["logic", "ports", "pins", "pin_order"]
-except = ["stub_*"]
-reason = "the stub outputs follow the east edge, which moves west by the width of the strip"
+except = ["stub_*", "spare_*"]
+reason = "the stub outputs follow the east edge, which moves west by the width of the strip; the spare cells (spare_*, for metal-only changes) are laid out after placement by the plan of each revision, with open outputs, so they add no logic"
 
 # ----------------------------------------------------------------------------
 # Views

@@ -1,0 +1,47 @@
+# ============================================================================
+# layer_rc.tcl  Wire values for the estimates, one set per corner
+# ============================================================================
+
+# Sourced by every stage in place of the platform's script
+# (LAYER_PARASITICS_FILE). The sign-off extracts one nominal model and scales
+# it to its corners: capacitance times 1.12 at the slow corner (maximum RC)
+# and 0.88 at the fast one (minimum RC), resistance unchanged. The
+# platform's layer and wire values are read from its own script and set for
+# each corner of the flow (CORNERS) with the capacitance so scaled
+# (RC_CAP_SCALE_<corner>), so that repair sees slow setup and fast hold as
+# the sign-off will.
+
+set source_file $::env(PLATFORM_DIR)/setRC.tcl
+set stream [open $source_file]
+set text   [read $stream]
+close $stream
+
+set commands 0
+foreach line [split $text "\n"] {
+  set line [string trim $line]
+  if {![regexp {^(set_layer_rc|set_wire_rc)\s} $line -> command]} {
+    continue
+  }
+  set words [lrange $line 1 end]
+  foreach corner $::env(CORNERS) {
+    if {![info exists ::env(RC_CAP_SCALE_$corner)]} {
+      utl::error FLW 940 "No capacitance scale RC_CAP_SCALE_$corner for corner $corner."
+    }
+    set scaled {}
+    set next_is_cap 0
+    foreach word $words {
+      if {$next_is_cap} {
+        set word [expr {$word * $::env(RC_CAP_SCALE_$corner)}]
+        set next_is_cap 0
+      } elseif {$word eq "-capacitance"} {
+        set next_is_cap 1
+      }
+      lappend scaled $word
+    }
+    $command {*}$scaled -corner $corner
+  }
+  incr commands
+}
+if {$commands == 0} {
+  utl::error FLW 941 "No set_layer_rc or set_wire_rc in $source_file."
+}
