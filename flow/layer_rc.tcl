@@ -9,7 +9,7 @@
 # platform's layer and wire values are read from its own script and set for
 # each corner of the flow (CORNERS) with the capacitance so scaled
 # (RC_CAP_SCALE_<corner>), so that repair sees slow setup and fast hold as
-# the sign-off will.
+# the sign-off will. Via resistance stays the technology LEF's.
 
 set source_file $::env(PLATFORM_DIR)/setRC.tcl
 set stream [open $source_file]
@@ -23,6 +23,14 @@ foreach line [split $text "\n"] {
     continue
   }
   set words [lrange $line 1 end]
+  # Via values of the platform's script are a tenth of the technology
+  # LEF's (2 ohm a cut for 20), and they replace the LEF's in the database,
+  # where the final extraction takes them too: its nets then had a quarter
+  # of the sign-off's resistance, which takes the kit's values, the LEF's
+  # (runs/release_1_2.rst). The LEF's values are left in force.
+  if {[lsearch -exact $words -via] >= 0} {
+    continue
+  }
   foreach corner $::env(CORNERS) {
     if {![info exists ::env(RC_CAP_SCALE_$corner)]} {
       utl::error FLW 940 "No capacitance scale RC_CAP_SCALE_$corner for corner $corner."
