@@ -13,3 +13,7 @@ export REPAIR_ARGS_CTS     ?=
 export REPAIR_ARGS_GRT     ?= -few_cells
 TOOLS_FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export PRE_GLOBAL_ROUTE_TCL = $(TOOLS_FLOW_DIR)/repair_args.tcl
+
+# Engine of the final extraction (final_extraction.tcl)
+export FINAL_EXTRACTION_VERSION = 79f63564
+export PRE_FINAL_REPORT_TCL     = $(TOOLS_FLOW_DIR)/final_extraction.tcl
