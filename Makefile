@@ -16,7 +16,7 @@ export PDK_ROOT FLOW_HOME
 .PHONY: all test ci bench mutants model place scan-inserted placed-checks early check-floorplan \
         check-floorplan-bad check-final picture picture-final equiv-placed final clock-check utilization-check \
         utilization-check-bad power-sources signoff signoff-base path-report pins-release pins-release-placed \
-        pins-release-bad clean FORCE
+        pins-release-bad spare-map clean FORCE
 
 all: place
 
@@ -226,6 +226,11 @@ picture-final: $(FINAL_DEF)
 	  RUN_SCRIPT=$(CURDIR)/flow/placed_image.tcl RUN_LOG_NAME_STEM=routed_image \
 	  IMAGE_DEF=$(CURDIR)/$(FINAL_DEF) IMAGE_FILE=$(CURDIR)/build/flow/routed.png
 	convert build/flow/routed.png -resize 800x -colors 64 build/flow/routed_small.png
+
+# The spare cells of the final layout over the cell density (runs/spares.png)
+spare-map: $(FINAL_DEF)
+	python3 flow/spare_map.py $(FINAL_DEF) build/flow/spares.svg
+	convert build/flow/spares.svg build/flow/spares.png
 
 placed-checks: check-floorplan check-floorplan-bad early
 
