@@ -20,16 +20,16 @@ portofino_reduced,bench_dropped,0
 portofino_reduced,bench_lookups_per_cycle,1.804
 portofino_reduced,bench_steady_end_ns,54379
 portofino_reduced,bench_steady_start_ns,6229
-portofino_reduced,cell_area_um2,1.10056e+06
+portofino_reduced,cell_area_um2,1.12826e+06
 portofino_reduced,core_area_um2,3.91741e+06
 portofino_reduced,die_area_um2,4.0085e+06
 portofino_reduced,excepted_endpoints,15732
 portofino_reduced,exceptions,8
-portofino_reduced,hold_slack_ns,0.038464
+portofino_reduced,hold_slack_ns,0.096255
 portofino_reduced,max_delays_ns,7.5
 portofino_reduced,period_ns,7.5
-portofino_reduced,power_mw,65.8286
-portofino_reduced,setup_slack_ns,0.3192
+portofino_reduced,power_mw,66.1142
+portofino_reduced,setup_slack_ns,0.585874
 portofino_reduced,synth_cells,45636
 portofino_reduced,timed_endpoints,55124
-portofino_reduced,wire_length_um,4.50752e+06
+portofino_reduced,wire_length_um,4.53989e+06
