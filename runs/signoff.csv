@@ -3,19 +3,19 @@ portofino,bench_dropped,0
 portofino,bench_lookups_per_cycle,1.804
 portofino,bench_steady_end_ns,54379
 portofino,bench_steady_start_ns,6229
-portofino,cell_area_um2,1.10536e+06
+portofino,cell_area_um2,1.13051e+06
 portofino,core_area_um2,4.16969e+06
 portofino,die_area_um2,4.26475e+06
 portofino,excepted_endpoints,15732
 portofino,exceptions,8
-portofino,hold_slack_ns,0.051109
+portofino,hold_slack_ns,0.090158
 portofino,max_delays_ns,7.5
 portofino,period_ns,7.5
-portofino,power_mw,65.7206
-portofino,setup_slack_ns,0.465907
+portofino,power_mw,65.4928
+portofino,setup_slack_ns,0.659473
 portofino,synth_cells,45636
 portofino,timed_endpoints,55124
-portofino,wire_length_um,4.37969e+06
+portofino,wire_length_um,4.51806e+06
 portofino_reduced,bench_dropped,0
 portofino_reduced,bench_lookups_per_cycle,1.804
 portofino_reduced,bench_steady_end_ns,54379
