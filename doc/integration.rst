@@ -11,16 +11,16 @@ Portofino-SF integration notes
 
 Portofino-SF finds the pixel-strip stubs of one sensor half. It is one flat
 cell, ``portofino``, in IHP SG13G2 with ten ``RM_IHPSG13_2P_256x32_c2_bm_bist``
-SRAM banks and 45,636 synthesized cells (release 1.1, run release-3). Its
+SRAM banks and 45,636 synthesized cells (releases 1.1 and 1.2). Its
 ports, formats, registers and resets are specified in the Portofino-SF
 interface, and its floorplan and clocking in the Portofino-SF implementation
 plan.
 
 The block is delivered in two revisions, both laid out from one frozen
-scan-inserted netlist with the same constraints. Release 1.1 of both
-revisions and their views was built in run release-3, a ``make signoff`` of
-commit aa1655d on a clean checkout with an empty build folder. Both
-revisions passed their sign-off and every project check (Section 11). The reduced revision gives up a strip along the east
+scan-inserted netlist with the same constraints. Release 1.2 of both
+revisions and their views was built in run release-4, a ``make signoff`` of
+commit 4790f1f with an empty build folder (Section 2.2). Both revisions
+passed their sign-off and every project check (Section 11). The reduced revision gives up a strip along the east
 edge to the output formatter. Its strip is 6% of the base width (174.47 um)
 rounded up to whole 0.48 um sites, which is 364 sites or 174.72 um (6.01%).
 The two revisions are compared below.
@@ -42,12 +42,16 @@ The two revisions are compared below.
    SRAM banks                  Section 5.1                 base positions
    supply pins                 Section 5.3                 recomputed for the outline
    scan chains                 Section 9                   base chains
-   placement, tree, routing    run release-3               redone in run release-3
+   placement, tree, routing    run release-4               redone in run release-4
+   spare cells                 99 clusters, 1,188 cells    92 clusters, 1,104 cells
    views                       ``build/views/base/``       ``build/views/reduced/``
    ==========================  ==========================  ==========================
 
-2 Release 1.1
-=============
+2 Releases
+==========
+
+2.1 Release 1.1
+---------------
 
 Release 1.1 recovers standard-cell area at the same function. Its ports,
 pins, outline, supply pins and constraints are those of release 1.0, so the
@@ -100,6 +104,63 @@ pin tables of release 1.0 (``flow/pins/release_1_0_base.csv`` and
 ``make reduced-pins-release``, which ``make signoff`` runs. Every figure
 below that release 1.1 changes is that of run release-3, and the figures
 that did not change were checked on run release-3.
+
+2.2 Release 1.2
+---------------
+
+Release 1.2 makes the block ready for changes in the metal layers alone. Its
+function, ports, pins, outline, supply pins and constraints are those of
+releases 1.0 and 1.1, and the synthesized netlist is release 1.1's (45,636
+cells, RTL frozen at commit c0fd783). The changes lie inside the block:
+
+- Spare cells. Each revision holds clusters of nine spare cells and three
+  tie cells: an inverter, NAND2, NOR2, a21oi, o21ai, MUX2, XOR2,
+  ``sg13g2_buf_4`` and the netlist's scan flop with asynchronous reset
+  (``sg13g2_sdfrbpq_1``). The base revision has 99 clusters (1,188 cells,
+  16,885 um2, 1.5% of its standard-cell area) and the reduced one 92 (1,104
+  cells, 15,691 um2): one on a grid of about 220 um over the core, moved
+  beside a bank where the grid point falls on one, and one more in each of
+  the eight areas densest in framer, writer and window logic. Every input is
+  tied low (the flop's clock and reset too, so it is outside the clock tree,
+  held in reset and outside the scan chains), every output is open, and the
+  names start with ``spare_``. ``runs/spares.png`` shows where they stand.
+- Layout. Placement, clock trees, repairs and routing were redone in run
+  release-4 with the spares and with the flow's timing brought to the
+  sign-off's (``runs/spares.rst``), so the netlists, parasitics, timing
+  models and clock latencies of the views are new.
+- Metal-only ECO. A scripted stage (``make eco``, ``flow/README.rst``
+  Section 12) rewires spare cells in the released base layout without
+  touching a base layer, and has its own sign-off configuration; its trial
+  is recorded in ``runs/eco_trial.rst`` and is not part of the release.
+
+.. table:: Release 1.2 against release 1.1
+
+   ================================  =======  ==============================================
+   Item                              Changed  Release 1.2, run release-4
+   ================================  =======  ==============================================
+   netlist of the views              yes      release 1.1's logic, the spare cells added
+   timing models                     yes      new arcs and checks from the new layout
+   parasitics                        yes      extracted from the new routing
+   layout                            yes      new placement, clock tree and routing
+   clock latency                     yes      Section 6.2
+   port slack                        yes      Section 7
+   function, synthesized netlist     no       release 1.1's, 45,636 cells
+   ports                             no       names, directions and widths
+   signal pins                       no       position, layer and shape in both revisions
+   outline, core and SRAM banks      no       Sections 1 and 5.1
+   supply pins, straps, feed points  no       Section 5.3
+   constraints                       no       ``constraints/`` as in release 1.0
+   scan chains                       no       the same 9,846 flops in the same order
+   view files                        no       the files of Section 4.1
+   ================================  =======  ==============================================
+
+The pins of both revisions were checked against the pin tables of release
+1.0 by ``make pins-release`` and ``make reduced-pins-release`` in run
+release-4, and Section 11 gives its figures. The reference registers of
+Section 4.3, the clock latency of Section 6.2 and the port slack of Section
+7 are tabulated for release 1.1 (run release-3) and were not tabulated
+again: the views of run release-4 carry their own values, which a chip run
+takes from the views.
 
 3 Choosing a revision
 =====================
@@ -160,7 +221,7 @@ none. The chip joins the block's supplies in the layout only.
 check refusing an abstract without the pin ``stub_valid``, a fast model
 written at the slow corner and the nominal SPEF given as the slow one. The
 individual checks are listed in the Portofino-SF layout, Section 7.5. On the
-views of run release-3 the check passed for both revisions and refused all
+views of run release-4 the check passed for both revisions and refused all
 three faulty copies of each.
 
 4.2 Corners
@@ -490,33 +551,35 @@ The chip has no access to the BIST ports.
 11 Measured figures
 ===================
 
-The main figures of each revision in run release-3 are listed below. They
-were read from the sign-off report of each revision (``report.json``) and
-from the logs of the project's clock and utilization checks.
+The main figures of each revision in run release-4 (release 1.2; the base
+sign-off in run release-4b on the same build) are listed below. They were
+read from the sign-off report of each revision (``report.json``) and from
+the logs of the project's clock and utilization checks.
 
 .. table:: Measured figures
 
-   ================================  ========================  ========================
-   Figure                            Base                      Reduced
-   ================================  ========================  ========================
-   sign-off                          SIGNOFF PASS              SIGNOFF PASS
-   setup slack, func, slow           +0.466 ns                 +0.319 ns
-   setup slack, shift, slow          +2.544 ns                 +2.539 ns
-   hold slack, worst corner          +0.051 ns (fast)          +0.038 ns (fast)
-   utilization, final                49.60%                    52.67%
-   static drop, VDD / VSS            0.14% / 0.11%             0.13% / 0.10%
-   insertion delay, slow / fast      2.398 ns / 1.088 ns       2.352 ns / 1.057 ns
-   clock skew, slow / fast           0.474 ns / 0.218 ns       0.414 ns / 0.189 ns
-   project clock check               passed                    passed
-   power, sign-off workload          65.7 mW                   65.8 mW
-   ================================  ========================  ========================
+   ============================  ================================  ================================
+   Figure                        Base                              Reduced
+   ============================  ================================  ================================
+   sign-off                      SIGNOFF PASS                      SIGNOFF PASS
+   setup slack, func, slow       +0.659 ns                         +0.586 ns
+   setup slack, shift, slow      +2.282 ns                         +2.101 ns
+   hold slack, worst corner      +0.090 ns (fast)                  +0.096 ns (fast)
+   hold into SRAM inputs, fast   +0.096 ns                         +0.096 ns
+   utilization, final            50.20%                            53.38%
+   spare cells                   1,188 in 99 clusters, 16,885 um2  1,104 in 92 clusters, 15,691 um2
+   static drop, VDD / VSS        0.12% / 0.11%                     0.11% / 0.10%
+   insertion delay, slow / fast  2.421 ns / 1.057 ns               2.446 ns / 1.076 ns
+   clock skew, slow / fast       0.504 ns / 0.202 ns               0.503 ns / 0.215 ns
+   project clock check           passed                            passed
+   power, sign-off workload      65.5 mW                           66.1 mW
+   ============================  ================================  ================================
 
-The reduced revision's worst hold path at the fast corner ends at an SRAM
-data input (+0.038 ns into ``A_DIN[27]`` of ``g_bank[6]``, in both modes).
-The port ``scan_in[4]``, where the worst hold path of release 1.0 started,
-now has +0.173 ns into a scan input of ``g_bank[8]``. Every check of run
-release-3 passed, the project's clock check and the sign-off's own clock
-checks of the port registers included.
+The worst hold paths at the fast corner now lie on bunch-clock FIFO words
+and scan inputs (+0.090 ns base, +0.096 ns reduced); into the SRAM inputs
+hold is +0.096 ns in both revisions (release 1.1: +0.051 and +0.039). Every
+check of run release-4 passed, the project's clock check and the
+sign-off's own clock checks of the port registers included.
 
 12 Known limits
 ===============
@@ -547,3 +610,7 @@ The limits below are known and stay open.
 8. The clock latency and port slack of Sections 6 and 7 are those of the
    base revision. The reduced revision's own stand in its views and its run
    record.
+9. The spare cells are tied low with open outputs; a change that uses them
+   needs the metal-only ECO stage and its sign-off (``flow/README.rst``,
+   Section 12). The trial of that stage has no verdict of a whole sign-off
+   run yet (``runs/eco_trial.rst``).

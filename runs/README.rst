@@ -52,6 +52,12 @@ stage did not produce the figure.
    clk-1        aa1655d    sparse-tap limit, red.   +0.76     0.00      -       0          -      45,636       -
    release-3    aa1655d    make signoff, base       +0.466    0.000     +0.051  0          0      45,636       1,105,356
    release-3    aa1655d    make signoff, reduced    +0.319    0.000     +0.038  0          0      45,636       1,100,564
+   s-a          2b8a0ed    release 1.1 rebuilt      +0.466    0.000     +0.051  0          -      45,636       1,105,318
+   s-m1         99b9e44    spares, corner timing    +0.812    0.000     +0.092  0          -      45,636       1,125,318
+   s-n          4790f1f*   LEF via resistance       +0.659    0.000     +0.090  0          -      45,636       1,130,509
+   release-4    4790f1f    make signoff, base       +0.659    0.000     +0.090  0          0      45,636       1,130,509
+   release-4    4790f1f    make signoff, reduced    +0.586    0.000     +0.096  0          0      45,636       1,128,256
+   eco-1        4790f1f    ECO trial on release-4   +0.659    0.000     +0.090  0          -      45,636       1,130,509
    ===========  =========  =======================  ========  ========  ======  =========  =====  ===========  ==================
 
 The records below give the reasons.
@@ -71,6 +77,9 @@ The records below give the reasons.
    ``layout_area.rst``              cell area the layout adds; bank tie cells shared
    ``area_plan.rst``                unit figures, area plan and attempts of release 1.1
    ``release_1_1.rst``              release 1.1: layouts, sign-off, paths asked about
+   ``spares.rst``                   spare plan, flow timing against sign-off, 21 runs
+   ``release_1_2.rst``              release 1.2: runs, figures, flow against sign-off
+   ``eco_trial.rst``                trial of the metal-only ECO stage
    ===============================  ==================================================
 
 ``placed.png`` is the placed layout of run place-2 (``routed.png`` showed
@@ -118,3 +127,21 @@ reduced sign-off wrote the revision's first row of ``runs/signoff.csv``
 (``record`` is therefore not applicable there); the base row of final-2 was
 compared and passed. The release
 verdicts (``signoff run --release``) are in ``reduced.rst``, Section 6.
+
+Runs s-a to s-n (``spares.rst``, Section 3, where all 21 are listed) laid
+out the base and most also the reduced revision from synthesis to the final
+report; their slack in this table is the flow's own final report, except
+for s-a and s-n, whose figures are the sign-off's (``--only
+parasitics,slack``) on the same layout, and their area is the flow's design
+area less the ten SRAMs (equal to the sign-off's for s-n, 38 um2 under it
+for s-a). Run s-n (``*``) is the flow of
+commit 4790f1f without its final-extraction engine, which changes no layout:
+its layouts equal those of release-4. Run release-4 is ``make signoff`` with
+``--record`` on commit 4790f1f with an empty build folder; its base sign-off
+was ended by the machine's memory limit while the ECO's sign-off ran beside
+it, and ran again alone on the same build (``release_1_2.rst``). Run eco-1
+is the ECO trial of ``eco_trial.rst``; its figures are the sign-off's
+timing reports of the ECO layout, and its area is that of the base, since
+no cell was added. ``routed.png`` and ``routed_reduced.png`` now show the
+final layouts of release-4, and ``spares.png`` its base spare cells.
+

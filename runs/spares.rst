@@ -68,6 +68,10 @@ plan over its own core:
 - the cells of a cluster are put side by side in two rows at the point; the
   detailed placement that follows legalizes them with the logic.
 
+``spares.png`` (``make spare-map``, ``flow/spare_map.py``) shows the spare
+cells of the base revision of run release-4 over the cell density; the
+larger dots are the flops.
+
 .. table:: Spare cells at placement (runs s-m1 and s-n, the plan of the release)
 
    ========  ========  ======  =====  =====  ==========  ============  ==============================
