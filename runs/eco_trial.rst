@@ -64,31 +64,36 @@ count from 229201 to 229202``) and wrote no database.
 ==========
 
 The whole sign-off of the ECO configuration (``make eco-signoff
-ECO_SIGNOFF_ARGS=--record``) was started twice beside another whole
-sign-off, and each time it was ended before its last checks: the first by
-the machine's memory limit, the second stopped by hand when the free memory
-fell to 3 GB, so that the base sign-off beside it could finish. No verdict
-of a whole run exists yet; it stays open (README). The second run had
-passed these checks, each on the ECO layout (``build/signoff/portofino_eco``):
+ECO_SIGNOFF_ARGS=--record``) was started three times, each beside another
+whole sign-off, and each time it was ended before its last checks: by the
+machine's memory limit (first and third run; in the third its processes
+were marked to go first, so that the release run beside it went on) or by
+hand when the free memory fell to 3 GB (second run). No verdict of a whole
+run exists yet; it stays open (README). Run one whole sign-off at a time on
+this machine. The third run had passed 23 checks, each on the ECO layout
+(``build/signoff/portofino_eco``):
 
-.. table:: Checks of the ECO configuration that ran to the end
+.. table:: Checks of the ECO configuration that ran to the end (third run)
 
-   ==================  ========================================================
-   Check               Result
-   ==================  ========================================================
-   frozen              PASS, 4 of 4: ``base_layers``, ports, pins, outline
-                       kept against the released base DEF
-   equiv               PASS, 6 of 6: the ECO netlist equals the synthesized one
-   structure           PASS, 6 of 6
-   placement           PASS, 3 of 3
-   antenna             PASS
-   crossings           PASS, 8 of 8
-   parasitics          PASS, 3 of 3
-   electrical          PASS, 19 of 19
-   corners             PASS, 12 of 12
-   slack               PASS, 39 of 39
-   lock, design, size  PASS
-   ==================  ========================================================
+   ==================================  =========================================================
+   Check                               Result
+   ==================================  =========================================================
+   frozen                              PASS, 4 of 4: ``base_layers``, ports, pins, outline kept
+                                       against the released base DEF
+   equiv                               PASS, 6 of 6: the ECO netlist equals the synthesized one
+   rtl                                 PASS, 6 of 6
+   routing                             PASS, 6 of 6: no router marker, open or short
+   lvs                                 PASS, 10 of 10
+   antenna                             PASS
+   slack                               PASS, 39 of 39
+   electrical                          PASS, 19 of 19
+   clocks                              PASS, 16 of 16
+   structure, placement, grid, macros  PASS
+   parasitics, corners, sdc            PASS
+   crossings, exceptions, constrained  PASS
+   lock, design, size, bench           PASS
+   not reached                         drc, power, ir, gatesim, coverage, mutants, goals, record
+   ==================================  =========================================================
 
 Timing of the ECO layout on its own extraction (the sign-off's reports in
 ``timing/``) and the project's clock check (``make eco-clock-check``) on
