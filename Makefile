@@ -162,12 +162,14 @@ power-sources: $(FINAL_DEF)
 FINAL_NETLIST := build/flow/final.v
 FINAL_CHECKS  := SCAN_LAYOUT=6_final.odb SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST)
 
-# Both revisions from the same frozen netlist, then the views of both
+# Both revisions from the same frozen netlist, then the views of both and
+# the tables of doc/integration.rst read from them
 signoff:
 	status=0; \
 	$(MAKE) signoff-base || status=1; \
 	$(MAKE) reduced-signoff || status=1; \
 	$(MAKE) views-check views-check-bad || status=1; \
+	$(MAKE) view-tables view-tables-bad || status=1; \
 	exit $$status
 
 signoff-base: $(FINAL_DEF)

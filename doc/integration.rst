@@ -150,17 +150,28 @@ cells, RTL frozen at commit c0fd783). The changes lie inside the block:
    outline, core and SRAM banks      no       Sections 1 and 5.1
    supply pins, straps, feed points  no       Section 5.3
    constraints                       no       ``constraints/`` as in release 1.0
-   scan chains                       no       the same 9,846 flops in the same order
+   scan chains                       yes      the same 9,846 flops, domains and lengths,
+                                              a new order within the chains (below)
    view files                        no       the files of Section 4.1
    ================================  =======  ==============================================
+
+The chains are stitched by location after the first global placement
+(Section 9), and that placement is new: the floorplan's timing repair now
+runs with the setup margin and the wire values of release 1.2, which
+changed the buffers it inserts (2,819 for release 1.1's 2,776) and with
+them the placement. Against the chain file of release 1.1 (rebuilt from
+commit f984a58 up to placement), every chain keeps its domain and length
+and every flop stays in a chain of its domain, but only 8,624 of the 9,846
+flops stay in the same chain and 173 at the same place in it. Test patterns
+written for release 1.1's chains do not fit release 1.2; none were
+generated (Section 12). The reduced revision has the base's chains of
+release 1.2.
 
 The pins of both revisions were checked against the pin tables of release
 1.0 by ``make pins-release`` and ``make reduced-pins-release`` in run
 release-4, and Section 11 gives its figures. The reference registers of
 Section 4.3, the clock latency of Section 6.2 and the port slack of Section
-7 are tabulated for release 1.1 (run release-3) and were not tabulated
-again: the views of run release-4 carry their own values, which a chip run
-takes from the views.
+7 are those of run release-4 for both revisions.
 
 3 Choosing a revision
 =====================
@@ -262,12 +273,14 @@ applied to the block's delay arcs and not to its checks. The clock tree of
 chip with the block's netlist and SPEF. They are written from the routed
 database with all three corners loaded, and each port delay counts from the
 clock pin of one register near the mean clock arrival (``-reference_pin``).
-In the base views of run release-3 that register is
-``u_framer.g_buffer[0].g_place[0].row_stub[6]`` for the ``clk`` ports and
-``u_pix_fifo.g_word[1].word[122]`` for the ``bx_clk`` ports. The reduced
+In the base views of run release-4 (release 1.2) that register is
+``g_lane[0].u_lane.check_row[2]`` for the ``clk`` ports and
+``u_pix_fifo.g_word[6].word[50]`` for the ``bx_clk`` ports. The reduced
 views name registers of their own layout
-(``u_framer.g_buffer[0].g_place[6].row_stub[0]`` and
-``u_pix_fifo.g_word[6].word[96]``). The driving cell is written without a
+(``u_framer.g_buffer[1].g_place[4].row_stub[6]`` and
+``u_pix_fifo.g_word[5].word[65]``). The names, and the tables of Sections
+6.2 and 7, were printed by ``flow/view_tables.py`` (``make view-tables``)
+from the views and the sign-off reports of run release-4. The driving cell is written without a
 library, so that a session of one corner can read the files.
 
 5 Physical interface
@@ -281,7 +294,7 @@ from the west and east edges and 11.34 um from the south and north edges in
 both revisions. The ten SRAM banks stand in four rows, placed as R0 or MX
 only, at the same positions in both revisions. The eastmost banks (2 and 9)
 end at x = 2722.67 um, west of the reduced core edge at 2723.04 um. The bank
-positions were checked unchanged in run release-3.
+positions were checked unchanged in runs release-3 and release-4.
 
 5.2 Signal pins
 ---------------
@@ -304,7 +317,8 @@ Every west, north and south pin of the reduced revision keeps its base
 position, layer and shape. The east pins keep their y and their order and
 move to the new east edge. The table below is written by ``doc/pin_table.py``
 from the final DEF of run release-3 with the command below, and it is the
-same as that of release 1.0::
+same as that of release 1.0; written again from the final DEF of run
+release-4, it is unchanged::
 
    python3 doc/pin_table.py build/flow/results/ihp-sg13g2/portofino/base/6_final.def \
      --reduced-width 2733.12 > doc/pin_table.inc
@@ -341,8 +355,8 @@ into the ``[power]`` table at the end of the sign-off configuration, and
 ``make signoff`` fails when the table and the DEF disagree. The base
 revision has 304 feed points on VDD and 273 on VSS, and the reduced revision
 has 288 and 252 by the same rule on its own pins. These counts and the whole
-supply grid of both final DEFs were checked unchanged from release 1.0 in run
-release-3. The static drop in Section 11 rests on these feed points. A chip
+supply grid of both final DEFs were checked unchanged from release 1.0 in runs
+release-3 and release-4. The static drop in Section 11 rests on these feed points. A chip
 grid of another pitch or offset was not analysed.
 
 5.4 Layers
@@ -353,8 +367,8 @@ and for the supply rails, and the supply grid adds Metal5 and TopMetal1. The
 abstract obstructs Metal1 to TopMetal1 over the whole block, so the chip
 reaches each signal pin at the edge on its own layer and crosses the block
 on TopMetal2 only. TopMetal2 belongs to the chip, for its supply straps and
-any routes over the block. The sign-offs of run release-3 report no signal
-wire on TopMetal1 or TopMetal2 in either revision.
+any routes over the block. The sign-offs of runs release-3 and release-4 report no
+signal wire on TopMetal1 or TopMetal2 in either revision.
 
 6 Clocks
 ========
@@ -377,29 +391,42 @@ Insertion delay from ``clk`` to every sink must be at most 3.0 ns, and skew
 over the flops and SRAM clock pins at most 0.6 ns, at every corner. The
 project's clock report measures both on the sign-off's extracted parasitics,
 with the derate and input drive of the constraints, and Section 11 gives the
-results. Both revisions meet both limits at every corner in run
-release-3.
+results. Both revisions meet both limits at every corner in runs
+release-3 and release-4.
 
 6.2 Latency in the views
 ------------------------
 
-The clock latency that the views of run release-3 carry is listed below, in
-ns. The model arcs are the rise arcs at zero input transition, and they grow
-with the transition as tabulated in the models. The port register figures
-come from the sign-off's clock check.
+The clock latency that the views of run release-4 (release 1.2) carry is
+listed below, in ns, for both revisions. The model arcs are the rise arcs at
+zero input transition, and they grow with the transition as tabulated in the
+models. The port register figures come from the sign-off's clock check.
 
-.. table:: Clock latency of the base revision, run release-3
+.. table:: Clock latency of the base revision, run release-4
 
-   ===========================================  ==============  ==============  ==============
-   Figure                                       slow            typ             fast
-   ===========================================  ==============  ==============  ==============
-   ``clk``, model clock tree path               1.693 to 2.147  1.070 to 1.354  0.732 to 0.921
-   ``bx_clk``, model clock tree path            0.601 to 1.386  0.374 to 0.866  0.249 to 0.573
-   ``clk``, mean arrival at port registers      2.090           1.351           0.941
-   ``bx_clk``, mean arrival at port registers   1.333           0.851           0.580
-   ``clk``, skew over port registers            0.257           0.160           0.101
-   ``bx_clk``, skew over port registers         0.638           0.411           0.281
-   ===========================================  ==============  ==============  ==============
+   ==========================================  ==============  ==============  ==============
+   Figure                                      slow            typ             fast
+   ==========================================  ==============  ==============  ==============
+   ``clk``, model clock tree path              1.695 to 2.181  1.063 to 1.357  0.721 to 0.906
+   ``bx_clk``, model clock tree path           0.567 to 1.366  0.358 to 0.847  0.242 to 0.569
+   ``clk``, mean arrival at port registers     2.091           1.349           0.937
+   ``bx_clk``, mean arrival at port registers  1.306           0.843           0.583
+   ``clk``, skew over port registers           0.265           0.176           0.122
+   ``bx_clk``, skew over port registers        0.643           0.418           0.290
+   ==========================================  ==============  ==============  ==============
+
+.. table:: Clock latency of the reduced revision, run release-4
+
+   ==========================================  ==============  ==============  ==============
+   Figure                                      slow            typ             fast
+   ==========================================  ==============  ==============  ==============
+   ``clk``, model clock tree path              1.734 to 2.195  1.091 to 1.377  0.739 to 0.923
+   ``bx_clk``, model clock tree path           0.561 to 1.374  0.355 to 0.867  0.240 to 0.580
+   ``clk``, mean arrival at port registers     2.072           1.336           0.927
+   ``bx_clk``, mean arrival at port registers  1.320           0.851           0.586
+   ``clk``, skew over port registers           0.171           0.117           0.082
+   ``bx_clk``, skew over port registers        0.671           0.430           0.293
+   ==========================================  ==============  ==============  ==============
 
 The model arcs carry neither the derate nor an input driver, and the port
 register figures cover the port registers only, so the two do not compare
@@ -415,29 +442,43 @@ every output. An input with a maximum delay of 11.0 ns may therefore settle
 at the pin up to 11.0 ns after that arrival. The minimum delay is 0.0 ns at
 every port, and in mode shift every port but the resets takes 10 ns.
 
-The slack left at the ports in run release-3 is listed below, in ns, read from
-the sign-off's timing reports. Setup slack is at the slow corner in mode
-func. Hold slack is given at each corner, and mode shift gives the same hold
-figures within 1 ps. For an input, hold slack is how much earlier than the
-clock arrival the pin may change. For an output, it is the hold time that the
-chip's receiving path may still ask for beyond its own delay.
+The slack left at the ports in run release-4 (release 1.2) is listed below,
+in ns, for both revisions, read from the sign-off's timing reports of mode
+func. Setup slack is at the slow corner. Hold slack is given at each corner,
+and mode shift gives the same hold figures within 1 ps (read from the same
+run). For an input, hold slack is how much earlier than the clock arrival
+the pin may change. For an output, it is the hold time that the chip's
+receiving path may still ask for beyond its own delay.
 
-.. table:: Port slack of the base revision, run release-3
+.. table:: Port slack of the base revision, run release-4
 
-   ====================================  ========  ==========  =========  ========  =========
-   Ports                                 Budget    Setup slow  Hold slow  Hold typ  Hold fast
-   ====================================  ========  ==========  =========  ========  =========
-   ``pix_data``, ``pix_valid``           11.0 in   +10.634     +0.930     +0.577    +0.370
-   ``str_data``, ``str_valid``           11.0 in   +10.822     +0.907     +0.561    +0.355
-   ``cfg_in_data``, ``cfg_in_valid``,    3.0 in    +1.615      +0.409     +0.218    +0.114
-   ``cfg_out_ready``
-   ``cfg_in_ready``, ``cfg_out_data``,   3.0 out   +3.079      +0.791     +0.461    +0.279
-   ``cfg_out_valid``
-   ``stub_ready``                        3.4 in    +1.127      +0.307     +0.172    +0.088
-   ``stub_data``, ``stub_valid``         3.4 out   +2.373      +0.405     +0.218    +0.123
-   ``scan_in``                           func in   +3.790      +0.354     +0.191    +0.098
-   ``scan_out``                          func out  +3.657      +0.585     +0.342    +0.207
-   ====================================  ========  ==========  =========  ========  =========
+   =====================================================  ========  ==========  =========  ========  =========
+   Ports                                                  Budget    Setup slow  Hold slow  Hold typ  Hold fast
+   =====================================================  ========  ==========  =========  ========  =========
+   ``pix_data``, ``pix_valid``                            11.0 in   +10.288     +0.952     +0.592    +0.382
+   ``str_data``, ``str_valid``                            11.0 in   +10.613     +0.932     +0.582    +0.374
+   ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``   3.0 in    +1.571      +0.389     +0.213    +0.117
+   ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``  3.0 out   +2.879      +0.782     +0.453    +0.271
+   ``stub_ready``                                         3.4 in    +1.011      +0.426     +0.235    +0.125
+   ``stub_data``, ``stub_valid``                          3.4 out   +2.566      +0.462     +0.256    +0.150
+   ``scan_in``                                            func in   +3.666      +0.371     +0.203    +0.114
+   ``scan_out``                                           func out  +3.557      +0.546     +0.305    +0.175
+   =====================================================  ========  ==========  =========  ========  =========
+
+.. table:: Port slack of the reduced revision, run release-4
+
+   =====================================================  ========  ==========  =========  ========  =========
+   Ports                                                  Budget    Setup slow  Hold slow  Hold typ  Hold fast
+   =====================================================  ========  ==========  =========  ========  =========
+   ``pix_data``, ``pix_valid``                            11.0 in   +9.942      +0.969     +0.596    +0.379
+   ``str_data``, ``str_valid``                            11.0 in   +9.770      +0.941     +0.584    +0.373
+   ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``   3.0 in    +1.372      +0.485     +0.266    +0.147
+   ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``  3.0 out   +2.945      +0.701     +0.404    +0.240
+   ``stub_ready``                                         3.4 in    +0.896      +0.392     +0.213    +0.102
+   ``stub_data``, ``stub_valid``                          3.4 out   +2.580      +0.591     +0.334    +0.197
+   ``scan_in``                                            func in   +3.765      +0.354     +0.195    +0.105
+   ``scan_out``                                           func out  +3.321      +0.584     +0.333    +0.197
+   =====================================================  ========  ==========  =========  ========  =========
 
 The scan ports take a quarter of their chain's clock period in func (1.875 ns
 on ``clk``, 6.24 ns on ``bx_clk``). The reports list the worst path at each
@@ -524,7 +565,7 @@ line ``chain N DOMAIN LENGTH`` for each chain, followed by its flops from
 ``scan_in[N]`` to ``scan_out[N]``. The file of the base layout serves both
 revisions, and it is not part of the views. ``make scan-check`` shifts a
 pattern through every chain of the routed netlist (``tests/scan``), and it
-passed on the netlists of both revisions in run release-3.
+passed on the netlists of both revisions in runs release-3 and release-4.
 
 10 SRAM settings
 ================
@@ -607,10 +648,7 @@ The limits below are known and stay open.
    gives one. A third survivor, 104 (``clear_seq`` never reset), is proved
    equal by ``make mutant-proof``. The reasons are given in
    ``tests/mutants/README.rst``.
-8. The clock latency and port slack of Sections 6 and 7 are those of the
-   base revision. The reduced revision's own stand in its views and its run
-   record.
-9. The spare cells are tied low with open outputs; a change that uses them
+8. The spare cells are tied low with open outputs; a change that uses them
    needs the metal-only ECO stage and its sign-off (``flow/README.rst``,
    Section 12). The trial of that stage has no verdict of a whole sign-off
    run yet (``runs/eco_trial.rst``).

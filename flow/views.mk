@@ -23,7 +23,7 @@ VIEWS_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  NUM_CORES=$(NUM_CORES)
 VIEWS_CHECK    = python3 $(VIEWS_SCRIPTS)/views_check.py --design portofino
 
-.PHONY: views views-check views-check-bad views-set views-check-set views-check-bad-set
+.PHONY: views views-check views-check-bad views-set views-check-set views-check-bad-set view-tables view-tables-bad
 
 # ----------------------------------------------------------------------------
 # Both revisions
@@ -148,3 +148,30 @@ views-check-bad-set: $(VIEWS_FILES)
 	! $(VIEWS_CHECK) $(VIEWS_BAD)/pin
 	ln -sf $(abspath $(VIEWS_DIR))/portofino_slow.lib $(VIEWS_BAD)/corner/portofino_fast.lib
 	! $(VIEWS_CHECK) $(VIEWS_BAD)/corner
+
+# ----------------------------------------------------------------------------
+# Tables of doc/integration.rst Sections 4.3, 6.2 and 7
+# ----------------------------------------------------------------------------
+
+# From the views and the sign-off reports of both revisions (make signoff
+# first); the tables go to build/views/tables_{base,reduced}.rst.
+VIEW_TABLES = python3 $(VIEWS_SCRIPTS)/view_tables.py
+
+view-tables:
+	$(VIEW_TABLES) --views build/views/base --signoff build/signoff/portofino \
+	  --label "base revision" > build/views/tables_base.rst.part
+	mv build/views/tables_base.rst.part build/views/tables_base.rst
+	$(VIEW_TABLES) --views build/views/reduced --signoff build/signoff/portofino_reduced \
+	  --label "reduced revision" > build/views/tables_reduced.rst.part
+	mv build/views/tables_reduced.rst.part build/views/tables_reduced.rst
+
+# The script must stop on a timing model without its clock tree arcs
+view-tables-bad:
+	rm -rf build/views/tables_bad
+	mkdir -p build/views/tables_bad
+	for view in $(notdir $(VIEWS_FILES)); do \
+	  ln -s $(abspath build/views/base)/$$view build/views/tables_bad/$$view; \
+	done
+	rm build/views/tables_bad/portofino_fast.lib
+	grep -v 'clock_tree_path' build/views/base/portofino_fast.lib > build/views/tables_bad/portofino_fast.lib
+	! $(VIEW_TABLES) --views build/views/tables_bad --signoff build/signoff/portofino --label bad > /dev/null
