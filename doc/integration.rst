@@ -650,5 +650,6 @@ The limits below are known and stay open.
    ``tests/mutants/README.rst``.
 8. The spare cells are tied low with open outputs; a change that uses them
    needs the metal-only ECO stage and its sign-off (``flow/README.rst``,
-   Section 12). The trial of that stage has no verdict of a whole sign-off
-   run yet (``runs/eco_trial.rst``).
+   Section 12). The trial of that stage was signed off whole (run eco-2,
+   ``runs/eco_trial.rst``), but it is not part of the release, and a
+   functional change must write its own edit script.

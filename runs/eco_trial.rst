@@ -8,8 +8,9 @@ Metal-only ECO trial, base revision
 
 The ECO stage (``make eco``; the Portofino-SF layout, Section 12) was tried
 once on the released base layout of run release-4 with a change that leaves
-the function equal, and the result was signed off by
-``signoff/portofino_eco.toml``. The trial is not released; the stage and its
+the function equal (run eco-1), and the result was signed off by
+``signoff/portofino_eco.toml`` (run eco-2: ``SIGNOFF PASS``, 30 checks).
+The trial is not released; the stage and its
 configuration are, for the next functional change.
 
 1 Start
@@ -63,41 +64,65 @@ count from 229201 to 229202``) and wrote no database.
 3 Sign-off
 ==========
 
-The whole sign-off of the ECO configuration (``make eco-signoff
-ECO_SIGNOFF_ARGS=--record``) was started three times, each beside another
-whole sign-off, and each time it was ended before its last checks: by the
-machine's memory limit (first and third run; in the third its processes
-were marked to go first, so that the release run beside it went on) or by
-hand when the free memory fell to 3 GB (second run). No verdict of a whole
-run exists yet; it stays open (README). Run one whole sign-off at a time on
-this machine. The third run had passed 23 checks, each on the ECO layout
-(``build/signoff/portofino_eco``):
+Run eco-2: ``make eco-signoff ECO_SIGNOFF_ARGS=--record`` started on commit
+c906992 (commit 7b3b616, which landed during the run, changes no file that
+the sign-off reads), as the only whole sign-off on the machine (8 jobs;
+a 4-thread placement of 50 s ran beside it), on the ECO layout of run eco-1 (``make eco``
+on run release-4's base layout; ``flow/eco`` and
+``signoff/portofino_eco.toml`` are unchanged since commit f9e0b64). The
+sign-off took 2,664 s, the make with the project's clock check 2,699 s::
 
-.. table:: Checks of the ECO configuration that ran to the end (third run)
+   PASS  frozen       4 of 4 items passed, 221 s
+   PASS  equiv        6 of 6 items passed, 354 s
+   PASS  lvs          10 of 10 items passed, 943 s
+   PASS  routing      6 of 6 items passed, 1449 s
+   PASS  gatesim      24 of 24 items passed, 1454 s
+   PASS  drc          3 of 3 items passed, 2664 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS portofino_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-   ==================================  =========================================================
-   Check                               Result
-   ==================================  =========================================================
-   frozen                              PASS, 4 of 4: ``base_layers``, ports, pins, outline kept
-                                       against the released base DEF
-   equiv                               PASS, 6 of 6: the ECO netlist equals the synthesized one
-   rtl                                 PASS, 6 of 6
-   routing                             PASS, 6 of 6: no router marker, open or short
-   lvs                                 PASS, 10 of 10
-   antenna                             PASS
-   slack                               PASS, 39 of 39
-   electrical                          PASS, 19 of 19
-   clocks                              PASS, 16 of 16
-   structure, placement, grid, macros  PASS
-   parasitics, corners, sdc            PASS
-   crossings, exceptions, constrained  PASS
-   lock, design, size, bench           PASS
-   not reached                         drc, power, ir, gatesim, coverage, mutants, goals, record
-   ==================================  =========================================================
+Every check of the configuration passed; the lines above are an excerpt of
+its 34 (the others: lock, design, size, structure, antenna, placement,
+parasitics, electrical, corners, slack, grid, crossings, exceptions,
+constrained, clocks, sdc, rtl, macros, bench, coverage, power, mutants and
+ir passed; rebuilt, levels and faults do not apply, as in the base
+configuration). ``record`` had no earlier figures of ``portofino_eco`` to
+compare, so it wrote its 17 figures to ``runs/signoff.csv``: they are the
+reference for the next ECO of this configuration, not part of the release.
+The frozen figures of the ECO layout against the released base DEF
+(``build/signoff/portofino_eco/report.json``):
+
+.. table:: Frozen figures of the ECO (run eco-2)
+
+   ========================  =====================================================
+   Figure                    Value
+   ========================  =====================================================
+   ``base_layers``           0 changes (cells, fill and every layer below Metal1)
+   ports, pins, outline      0 changes each
+   cells added               0
+   cells removed             0
+   cells moved               0
+   cells resized             0
+   nets rerouted             7, the nets of Section 2
+   placed cells              59,564, as the base
+   wire length               4,518,761 um (base 4,518,062: +699 um)
+   vias                      505,316 (base 505,274: +42)
+   timed endpoints           55,128 (base 55,124: the clone's D and its
+                             recovery and removal ends)
+   power, sign-off workload  65.51 mW (base 65.49)
+   static drop, VDD          0.122% (base 0.122%)
+   ========================  =====================================================
+
+Earlier, three runs of the same make, each beside another whole sign-off,
+were ended before their last checks by the machine's memory limit or by
+hand when free memory fell to 3 GB; the third had passed 23 checks. One
+whole sign-off at a time fits this machine.
 
 Timing of the ECO layout on its own extraction (the sign-off's reports in
-``timing/``) and the project's clock check (``make eco-clock-check``) on
-that extraction, against the released base of run release-4:
+``timing/`` of run eco-2) and the project's clock check (``make
+eco-clock-check``, run by the same make) on that extraction, against the
+released base of run release-4:
 
 .. table:: ECO against the released base
 
@@ -114,10 +139,9 @@ that extraction, against the released base of run release-4:
 
 The clone on the leaf of its register added no skew that the clock check
 resolves (0.000 ns at three decimals), and the worst setup and hold did not
-move; the moved loads had slack to spare. The frozen figures (cells added,
-moved, resized, nets rerouted) are written only at the end of a whole run
-and are not yet known; the stage itself added, removed, moved and resized
-no cell and touched 7 nets (Section 2).
+move; the moved loads had slack to spare. The sign-off's own clock figures
+of run eco-2 equal the base's (bunch-clock ``clock_skew_ns`` 0.814 ns,
+``port_skew_ns`` 0.643 ns).
 
 4 Limits of the trial
 =====================

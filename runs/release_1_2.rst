@@ -40,7 +40,14 @@ release 1.1's. The spare plan and the runs that chose the settings are in
                            portofino_reduced: 31 passed`` (record 19 of 19, 1,886 s)
    eco-1        4790f1f    ``make eco`` (27 s), ``make eco-bad`` and ``make eco-signoff``
                            with ``--record`` on the base layout of release-4
-                           (``eco_trial.rst``)
+                           (``eco_trial.rst``); the sign-off, beside other whole sign-offs,
+                           was ended three times before its end (twice by the memory
+                           limit, once by hand at 3 GB of free memory)
+   eco-2        c906992    ``make eco-signoff ECO_SIGNOFF_ARGS=--record``, the only whole
+                           sign-off on the machine, on the ECO
+                           layout of eco-1, 2,699 s: ``SIGNOFF PASS portofino_eco: 30
+                           passed``, 0 cells added, removed, moved or resized, 7 nets
+                           rerouted; its 17 record figures are in ``signoff.csv``
    ===========  =========  ====================================================================
 
 The layout of each revision is that of run s-n of ``spares.rst`` (same

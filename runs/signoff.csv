@@ -16,6 +16,23 @@ portofino,setup_slack_ns,0.659473
 portofino,synth_cells,45636
 portofino,timed_endpoints,55124
 portofino,wire_length_um,4.51806e+06
+portofino_eco,bench_dropped,0
+portofino_eco,bench_lookups_per_cycle,1.804
+portofino_eco,bench_steady_end_ns,54379
+portofino_eco,bench_steady_start_ns,6229
+portofino_eco,cell_area_um2,1.13051e+06
+portofino_eco,core_area_um2,4.16969e+06
+portofino_eco,die_area_um2,4.26475e+06
+portofino_eco,excepted_endpoints,15734
+portofino_eco,exceptions,8
+portofino_eco,hold_slack_ns,0.090158
+portofino_eco,max_delays_ns,7.5
+portofino_eco,period_ns,7.5
+portofino_eco,power_mw,65.5082
+portofino_eco,setup_slack_ns,0.659473
+portofino_eco,synth_cells,45636
+portofino_eco,timed_endpoints,55128
+portofino_eco,wire_length_um,4.51876e+06
 portofino_reduced,bench_dropped,0
 portofino_reduced,bench_lookups_per_cycle,1.804
 portofino_reduced,bench_steady_end_ns,54379
