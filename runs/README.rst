@@ -59,6 +59,8 @@ stage did not produce the figure.
    release-4    4790f1f    make signoff, reduced    +0.586    0.000     +0.096  0          0      45,636       1,128,256
    eco-1        4790f1f    ECO trial on release-4   +0.659    0.000     +0.090  0          -      45,636       1,130,509
    eco-2        c906992    ECO trial, sign-off      +0.659    0.000     +0.090  0          0      45,636       1,130,509
+   release-5    527a73c    make signoff, base       +0.659    0.000     +0.090  0          0      45,636       1,130,509
+   release-5    527a73c    make signoff, reduced    +0.586    0.000     +0.096  0          0      45,636       1,128,256
    ===========  =========  =======================  ========  ========  ======  =========  =====  ===========  ==================
 
 The records below give the reasons.

@@ -48,10 +48,24 @@ release 1.1's. The spare plan and the runs that chose the settings are in
                            layout of eco-1, 2,699 s: ``SIGNOFF PASS portofino_eco: 30
                            passed``, 0 cells added, removed, moved or resized, 7 nets
                            rerouted; its 17 record figures are in ``signoff.csv``
+   release-5    527a73c    ``make signoff SIGNOFF_ARGS=--record REDUCED_SIGNOFF_ARGS=--record``
+                           on a clean clone with an empty build folder, 8 cores, the only
+                           whole sign-off on the machine, 5,199 s, exit 0: ``SIGNOFF PASS
+                           portofino: 28 passed`` and ``SIGNOFF PASS portofino_reduced: 29
+                           passed``, every project check of both revisions, views built and
+                           checked, bad inputs refused. ``lock`` was not applicable (no
+                           locked limits beside the clone to compare; it passed in
+                           release-4b and release-4r on the same files). Both records left
+                           ``signoff.csv`` unchanged
    ===========  =========  ====================================================================
 
 The layout of each revision is that of run s-n of ``spares.rst`` (same
 areas and slacks at every step): the flow is repeatable for the same inputs.
+Run release-5 repeated release 1.2 from commit 527a73c, whose layout inputs
+are those of 4790f1f: both final DEFs are byte for byte those of run
+release-4, the GDS of the base differs only in the dates of its library and
+structure records, the views' netlists, LEFs, slow models and SPEF are
+equal, and the tables of ``make view-tables`` are the same.
 
 2 Figures
 =========
