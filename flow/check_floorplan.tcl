@@ -162,25 +162,15 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set aspect      [expr {double([$core dx]) / [$core dy]}]
 set stage       [expr {$placed > 0 ? "placed" : "floorplan"}]
 
-# A frozen outline (CORE_SIZE) keeps the core of the release that sized it,
-# so its start utilization may only be lower than the target.
-set frozen [expr {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""}]
-if {$frozen && $revision eq "base"} {
-  lassign $::env(CORE_SIZE) frozen_x frozen_y
-  if {abs([$core dx] - round($frozen_x * $dbu)) > 0 || abs([$core dy] - round($frozen_y * $dbu)) > 0} {
-    violation [format "core %.2f x %.2f um, the frozen outline is %s x %s um" \
-                 [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $frozen_x $frozen_y]
-  }
-}
-if {$stage eq "floorplan" && $revision eq "base" && $frozen} {
-  if {$utilization > $start_utilization + $utilization_band} {
-    violation [format "utilization %.2f%% at the start in the frozen outline, over %.0f%% + %.0f" \
-                 $utilization $start_utilization $utilization_band]
-  }
-} elseif {$stage eq "floorplan" && $revision eq "base"} {
-  if {abs($utilization - $start_utilization) > $utilization_band} {
-    violation [format "utilization %.2f%% at the start, the target is %.0f%% +- %.0f" \
-                 $utilization $start_utilization $utilization_band]
+# The floorplan holds no spare cells yet: their planned area over this core
+# (spare_plan.tcl) counts at the start, as they are placed with the logic.
+if {$stage eq "floorplan" && $revision eq "base"} {
+  source [file join [file dirname [info script]] spare_plan.tcl]
+  lassign [spare_planned [$core dx] [$core dy]] spare_clusters spare_area
+  set counted [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]
+  if {abs($counted - $start_utilization) > $utilization_band} {
+    violation [format "utilization %.2f%% at the start with %.0f um2 of planned spare cells, the target is %.0f%% +- %.0f" \
+                 $counted $spare_area $start_utilization $utilization_band]
   }
 }
 if {abs($aspect - $core_aspect) > 0.01} {
@@ -621,6 +611,9 @@ if {$stitched > 0} {
 puts [format "Floorplan check of %s (%s, %s revision)" [file tail $::env(CHECK_DEF)] $stage $revision]
 puts [format "  core          %s x %s um, aspect %.3f" [microns [$core dx]] [microns [$core dy]] $aspect]
 puts [format "  utilization   %.2f%%" $utilization]
+if {[info exists counted]} {
+  puts [format "  with spares   %.2f%% (%d planned clusters, %.0f um2)" $counted $spare_clusters $spare_area]
+}
 puts [format "  macros        %d in %d rows" [llength $macros] [llength $row_keys]]
 puts [format "  registers     %d, %d scan flops, chains %s" \
         [llength $registers] [expr {[llength $registers] - $plain}] $chains]

@@ -49,11 +49,11 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_corners.tcl
 # ----------------------------------------------------------------------------
 
 # The flow's own outline from these counts plain flops. After the scan
-# swap, outline.tcl draws it again from the area that is placed.
+# swap, outline.tcl draws it again from the area that is placed, with the
+# planned spare cells (spare_plan.tcl): cells, spares and macros at 49% of
+# the core, 2:1 east-west (2843.52 x 1421.28 um core, 2863.68 x 1443.96 um
+# die since release 1.3; doc/plan.rst, Section 4).
 export CORE_UTILIZATION   = 49
-# Core of release 1.0, whose pins are frozen; it was sized at 49% for the
-# netlist of that release, and the smaller netlist of 1.1 starts lower in it
-export CORE_SIZE          = 2887.68 1443.96
 export CORE_ASPECT_RATIO  = 0.5
 export CORE_MARGIN        = 10
 export EAST_STRIP_PERCENT = 6
@@ -98,9 +98,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Spare cells for metal-only changes, after the full global placement, so
 # that the scan-inserted netlist (the reduced revision's start) has none and
 # each revision lays out the same plan over its own core (runs/spares.rst).
-# A cluster of nine cells and three ties on a grid of about 220 um, and a
-# second one in the eight tiles that hold the most framer, writer and window
-# cells.
+# A cluster of nine cells and three ties on a grid of tiles at most 220 um
+# wide and high, a second one in the eight tiles that hold the most framer,
+# writer and window cells, and one at each cell that is still farther than
+# SPARE_REACH from every cluster (the port buffers at the die edge).
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 export SPARE_PITCH           = 220
 export SPARE_CELLS           = sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 \
@@ -111,6 +112,7 @@ export SPARE_TIE_FANOUT      = 8
 export SPARE_MACRO_HALO      = $(MACRO_PLACE_HALO)
 export SPARE_DENSE_MODULES   = u_framer u_writer u_window
 export SPARE_DENSE_EXTRA     = 8
+export SPARE_REACH           = 150
 
 # ----------------------------------------------------------------------------
 # Clock tree

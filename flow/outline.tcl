@@ -36,24 +36,34 @@ foreach inst [$block getInsts] {
 # Core and die
 # ----------------------------------------------------------------------------
 
-# The margins are whole sites and rows, so the core corner lies on the
-# track grid of every layer. With CORE_SIZE the core keeps a given width and
-# height instead of following the netlist's area.
-if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
-  lassign $::env(CORE_SIZE) width height
-  set width  [expr {$width * $dbu}]
-  set height [expr {$height * $dbu}]
-} else {
-  set aspect    $::env(CORE_ASPECT_RATIO)
-  set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-  set width     [expr {sqrt($core_area / $aspect) * $dbu}]
-  set height    [expr {$width * $aspect}]
-}
+# The core holds the cells, the macros and the spare cells that are placed
+# with the logic after global placement (spare_plan.tcl) at
+# CORE_UTILIZATION, with the height CORE_ASPECT_RATIO times the width. Width
+# and height are whole sites and rows, the nearest to that area; the planned
+# spares follow the core, so the area is solved again until their count
+# stays. The margins are whole sites and rows too, so the core corner lies on
+# the track grid of every layer.
+source [file join [file dirname [info script]] spare_plan.tcl]
 
+set aspect   $::env(CORE_ASPECT_RATIO)
 set site_x   [$site getWidth]
 set row_y    [$site getHeight]
-set core_x   [expr {int(ceil($width / $site_x - 1e-6)) * $site_x}]
-set core_y   [expr {int(ceil($height / $row_y - 1e-6)) * $row_y}]
+set spares   0
+set clusters -1
+for {set round 0} {$round < 10} {incr round} {
+  set core_area [expr {($cell_area + $spares + $macro_area) * 100.0 / $::env(CORE_UTILIZATION) * $dbu * $dbu}]
+  set width     [expr {sqrt($core_area / $aspect)}]
+  set core_x    [expr {max(1, round($width / $site_x)) * $site_x}]
+  set core_y    [expr {max(1, round($width * $aspect / $row_y)) * $row_y}]
+  lassign [spare_planned $core_x $core_y] count spares spare_cells
+  if {$count == $clusters} {
+    break
+  }
+  set clusters $count
+}
+if {$count != $clusters} {
+  utl::error FLW 935 "Outline: the planned spare clusters do not settle ($clusters, then $count)."
+}
 set margin_x [expr {int(ceil($::env(CORE_MARGIN) * double($dbu) / $site_x)) * $site_x}]
 set margin_y [expr {int(ceil($::env(CORE_MARGIN) * double($dbu) / $row_y)) * $row_y}]
 
@@ -64,6 +74,11 @@ initialize_floorplan -site [$site getName] \
                 [microns [expr {$margin_x + $core_x}]] [microns [expr {$margin_y + $core_y}]]]
 source $::env(MAKE_TRACKS)
 
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %s x %s um, utilization %.2f%%" \
-        $cell_area $macro_area [microns $core_x] [microns $core_y] \
-        [expr {100.0 * ($cell_area + $macro_area) * $dbu * $dbu / (double($core_x) * $core_y)}]]
+set core_um2 [expr {double($core_x) * $core_y / ($dbu * $dbu)}]
+puts [format "Outline: cells %.0f um2, planned spares %.0f um2 (%d clusters, %d cells), macros %.0f um2" \
+        $cell_area $spares $clusters $spare_cells $macro_area]
+puts [format "Outline: core %s x %s um, die %s x %s um, utilization %.2f%% with the spares, %.2f%% without" \
+        [microns $core_x] [microns $core_y] [microns [expr {$core_x + 2 * $margin_x}]] \
+        [microns [expr {$core_y + 2 * $margin_y}]] \
+        [expr {100.0 * ($cell_area + $spares + $macro_area) / $core_um2}] \
+        [expr {100.0 * ($cell_area + $macro_area) / $core_um2}]]

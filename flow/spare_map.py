@@ -4,9 +4,12 @@
 # ============================================================================
 """Write an SVG of a DEF: the die, the SRAM banks, the standard cells as a
 grey density and each spare cell (spare_*) as a red dot, spare flops larger.
+Print how far the standard cells lie from the nearest cluster (the mean
+place of the cells of one spare_NNN).
 """
 
 import argparse
+import math
 import re
 import sys
 
@@ -44,9 +47,9 @@ def main():
                 if master.startswith("RM_"):
                     macros.append((x, y))
                 elif name.startswith("spare_"):
-                    spares.append((x, y, "sdfr" in master))
-                elif "fill" not in master:
-                    cells.append((x, y))
+                    spares.append((x, y, "sdfr" in master, name.split("_")[1]))
+                elif not any(kind in master for kind in ("fill", "decap", "tap")):
+                    cells.append((x, y, name))
     if units is None or die is None or not macros or not spares:
         sys.exit(f"spare_map: {args.def_file} lacks units, die, macros or spare cells")
 
@@ -65,7 +68,7 @@ def main():
            f'<rect width="{args.width}" height="{height}" fill="white" stroke="black"/>']
     bins = {}
     step = 8
-    for x, y in cells:
+    for x, y, _ in cells:
         key = (int(px(x)) // step, int(py(y)) // step)
         bins[key] = bins.get(key, 0) + 1
     peak = max(bins.values())
@@ -76,7 +79,7 @@ def main():
     for x, y in macros:
         out.append(f'<rect x="{px(x):.1f}" y="{py(y) - macro_h:.1f}" width="{macro_w:.1f}" '
                    f'height="{macro_h:.1f}" fill="khaki" stroke="black"/>')
-    for x, y, flop in spares:
+    for x, y, flop, _ in spares:
         radius = 2.5 if flop else 1.0
         out.append(f'<circle cx="{px(x):.1f}" cy="{py(y):.1f}" r="{radius}" fill="red"/>')
     out.append("</svg>")
@@ -84,6 +87,21 @@ def main():
         stream.write("\n".join(out) + "\n")
     print(f"spare_map: {len(spares)} spare cells, {sum(1 for s in spares if s[2])} flops, "
           f"{len(macros)} macros, {len(cells)} other cells")
+
+    # Distance of each standard cell to the nearest cluster
+    members = {}
+    for x, y, _, cluster in spares:
+        members.setdefault(cluster, []).append((x, y))
+    centres = [(sum(p[0] for p in group) / len(group), sum(p[1] for p in group) / len(group))
+               for group in members.values()]
+    distances = []
+    for x, y, name in cells:
+        distances.append((min(math.hypot(x - cx, y - cy) for cx, cy in centres) / units, name))
+    distances.sort()
+    far, far_name = distances[-1]
+    p99 = distances[int(0.99 * len(distances))][0]
+    print(f"spare_map: {len(centres)} clusters; nearest cluster at most {far:.0f} um from a "
+          f"standard cell ({far_name}), 99% within {p99:.0f} um")
 
 
 if __name__ == "__main__":

@@ -8,10 +8,14 @@
 # runs/spares.rst.
 #
 # A cluster (SPARE_CELLS, one instance per word) stands at each point of a
-# grid of about SPARE_PITCH um over the core. A point that falls on a macro
-# or its halo moves to the nearest free side of that macro. The
-# SPARE_DENSE_EXTRA tiles of the grid that hold the most cells of the modules
-# in SPARE_DENSE_MODULES get a second cluster at the centre of those cells.
+# grid over the core whose tiles are at most SPARE_PITCH um wide and high
+# (spare_plan.tcl). A point that falls on a macro or its halo moves to the
+# nearest free side of that macro. The SPARE_DENSE_EXTRA tiles of the grid
+# that hold the most cells of the modules in SPARE_DENSE_MODULES get a second
+# cluster at the centre of those cells. Then, while a standard cell lies
+# farther than SPARE_REACH um from every cluster, the farthest one gets a
+# cluster at its own place: these are the port buffers at the die edge, out
+# of the grid's reach where a point had to move off a macro.
 #
 # Every input of a cluster is tied low through the cluster's own tie cells,
 # SPARE_TIE_FANOUT pins each; outputs stay open. Gates and tie cells, with
@@ -28,7 +32,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
 foreach name {SPARE_PITCH SPARE_CELLS SPARE_TIE SPARE_TIE_FANOUT SPARE_MACRO_HALO \
-                SPARE_DENSE_MODULES SPARE_DENSE_EXTRA} {
+                SPARE_DENSE_MODULES SPARE_DENSE_EXTRA SPARE_REACH} {
   if {![info exists ::env($name)]} {
     utl::error FLW 930 "Spare cells: setting $name is not given."
   }
@@ -114,8 +118,8 @@ proc spare_free_point {x y core clear} {
 # Cluster points
 # ----------------------------------------------------------------------------
 
-set nx [expr {max(1, round(double([$core dx]) / $pitch))}]
-set ny [expr {max(1, round(double([$core dy]) / $pitch))}]
+source [file join [file dirname [info script]] spare_plan.tcl]
+lassign [spare_grid [$core dx] [$core dy]] nx ny
 set px [expr {double([$core dx]) / $nx}]
 set py [expr {double([$core dy]) / $ny}]
 
@@ -175,6 +179,72 @@ foreach tile [lrange $ranked 0 [expr {$::env(SPARE_DENSE_EXTRA) - 1}]] {
   }
   lappend points [list $x $y dense]
   incr extra
+}
+
+# Far cells: each standard cell's distance to the nearest cluster centre,
+# then a cluster centred at the farthest cell while it lies beyond the
+# reach, at most one for every ten of the plan, kept a cluster's width
+# inside the core. No cell stands on a macro's halo, so the new place is
+# free. A cluster stands in two rows from its point (below), so its centre
+# lies half a row's width east of the point and one cell height north.
+lassign [spare_cluster] cluster_area cluster_cells
+set half [expr {($cluster_cells + 1) / 2}]
+set widths {}
+foreach master $masters {
+  lappend widths [$master getWidth]
+}
+while {[llength $widths] < $cluster_cells} {
+  lappend widths [$tie_master getWidth]
+}
+set row_one [tcl::mathop::+ {*}[lrange $widths 0 [expr {$half - 1}]]]
+set row_two [tcl::mathop::+ {*}[lrange $widths $half end]]
+set centre_dx [expr {max($row_one, $row_two) / 2}]
+set centre_dy [[lindex $masters 0] getHeight]
+set reach [expr {double($::env(SPARE_REACH)) * $dbu}]
+set far_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
+  lassign [$inst getLocation] x y
+  set near ""
+  foreach point $points {
+    set d [expr {hypot($x - [lindex $point 0] - $centre_dx, $y - [lindex $point 1] - $centre_dy)}]
+    if {$near eq "" || $d < $near} {
+      set near $d
+    }
+  }
+  lappend far_cells [list $x $y $near]
+}
+set reached 0
+while {$reached < [llength $points] / 10} {
+  set far -1
+  set index -1
+  set i 0
+  foreach cell $far_cells {
+    if {[lindex $cell 2] > $far} {
+      set far [lindex $cell 2]
+      set index $i
+    }
+    incr i
+  }
+  if {$far <= $reach} {
+    break
+  }
+  lassign [lindex $far_cells $index] x y
+  set x [expr {min(max($x - $centre_dx, [$core xMin]), [$core xMax] - 40 * $dbu)}]
+  set y [expr {min(max($y - $centre_dy, [$core yMin]), [$core yMax] - 10 * $dbu)}]
+  lappend points [list $x $y reach]
+  incr reached
+  set updated {}
+  foreach cell $far_cells {
+    lassign $cell cx cy near
+    lappend updated [list $cx $cy [expr {min($near, hypot($cx - $x - $centre_dx, $cy - $y - $centre_dy))}]]
+  }
+  set far_cells $updated
+}
+if {$far > $reach} {
+  utl::warn FLW 936 [format "Spare cells: a cell stays %.0f um from the nearest cluster, over the reach of %s um." \
+                       [expr {$far / $dbu}] $::env(SPARE_REACH)]
 }
 
 # ----------------------------------------------------------------------------
@@ -255,7 +325,7 @@ global_connect
 # ----------------------------------------------------------------------------
 
 # Standard-cell area without the spares, and each cell's distance to the
-# nearest cluster point
+# nearest cluster centre
 set cell_area 0.0
 set far 0.0
 set far_name ""
@@ -268,7 +338,7 @@ foreach inst [$block getInsts] {
   set near ""
   foreach point $points {
     lassign $point sx sy
-    set d [expr {hypot($x - $sx, $y - $sy)}]
+    set d [expr {hypot($x - $sx - $centre_dx, $y - $sy - $centre_dy)}]
     if {$near eq "" || $d < $near} {
       set near $d
     }
@@ -282,8 +352,8 @@ foreach inst [$block getInsts] {
 set distances [lsort -real $distances]
 set p99 [lindex $distances [expr {int(0.99 * [llength $distances])}]]
 
-utl::info FLW 933 [format "Spare cells: %d clusters (%d on the grid of %d x %d, %d of them moved off a macro, %d in dense tiles), %d cells with %d tie cells, %d flops, %.0f um2, %.2f%% of the standard-cell area of %.0f um2" \
-                     [llength $points] [expr {[llength $points] - $extra}] $nx $ny $moved $extra \
+utl::info FLW 933 [format "Spare cells: %d clusters (%d on the grid of %d x %d, %d of them moved off a macro, %d in dense tiles, %d for far cells), %d cells with %d tie cells, %d flops, %.0f um2, %.2f%% of the standard-cell area of %.0f um2" \
+                     [llength $points] [expr {[llength $points] - $extra - $reached}] $nx $ny $moved $extra $reached \
                      $count $ties $flops $area [expr {100.0 * $area / $cell_area}] $cell_area]
 utl::info FLW 934 [format "Spare cells: nearest cluster at most %.0f um from a standard cell (%s), 99%% within %.0f um" \
                      [expr {$far / $dbu}] $far_name [expr {$p99 / $dbu}]]

@@ -3,9 +3,12 @@
 # ============================================================================
 
 # Utilization counts the standard cells without fill, decap and well taps,
-# plus the macros, over the core area. A floorplan is held to within one
-# point of CORE_UTILIZATION, a final layout to UTILIZATION_MAX where that is
-# set. A report stage only prints.
+# plus the macros, over the core area. A layout without spare cells (spare_*)
+# is also given with the planned spares of its core (spare_plan.tcl) added,
+# since they are placed with the logic after global placement. A floorplan
+# is held to within one point of CORE_UTILIZATION with the planned spares, a
+# final layout to UTILIZATION_MAX where that is set. A report stage only
+# prints.
 set layout $::env(UTILIZATION_LAYOUT)
 if {![file readable $layout]} {
   puts "Utilization: cannot read $layout"
@@ -34,6 +37,7 @@ set core  [$block getCoreArea]
 set cell_area  0.0
 set macro_area 0.0
 set cell_count 0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
@@ -43,6 +47,9 @@ foreach inst [$block getInsts] {
               && [$master getType] ne "CORE_WELLTAP"} {
     set cell_area [expr {$cell_area + $area}]
     incr cell_count
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_count
+    }
   }
 }
 
@@ -56,9 +63,19 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "Utilization of %s" [file tail $layout]]
 puts [format "  core        %10.0f um2  (%.2f x %.2f um)" $core_area \
         [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
-puts [format "  cells       %10.0f um2  (%d cells)" $cell_area $cell_count]
+puts [format "  cells       %10.0f um2  (%d cells, %d of them spare)" $cell_area $cell_count $spare_count]
 puts [format "  macros      %10.0f um2" $macro_area]
 puts [format "  utilization %10.2f %%" $utilization]
+
+# Without spare cells in the layout, the plan's are added
+set counted $utilization
+if {$spare_count == 0} {
+  source [file join [file dirname [info script]] spare_plan.tcl]
+  lassign [spare_planned [$core dx] [$core dy]] clusters spare_area spare_cells
+  set counted [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]
+  puts [format "  planned spares %7.0f um2  (%d clusters, %d cells)" $spare_area $clusters $spare_cells]
+  puts [format "  utilization %10.2f %% with the planned spares" $counted]
+}
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -66,18 +83,10 @@ puts [format "  utilization %10.2f %%" $utilization]
 
 set misses 0
 set stage  $::env(UTILIZATION_STAGE)
-if {$stage eq "start" && [info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
-  # A frozen outline was sized at the target for an earlier netlist, so a
-  # smaller netlist may only start lower.
-  if {$utilization > $::env(CORE_UTILIZATION) + 1.0} {
-    puts [format "FAIL utilization %.2f%% at the start in the frozen outline, over %s%% + 1" \
-            $utilization $::env(CORE_UTILIZATION)]
-    incr misses
-  }
-} elseif {$stage eq "start"} {
-  if {abs($utilization - $::env(CORE_UTILIZATION)) > 1.0} {
-    puts [format "FAIL utilization %.2f%% at the start, the target is %s%% +- 1" \
-            $utilization $::env(CORE_UTILIZATION)]
+if {$stage eq "start"} {
+  if {abs($counted - $::env(CORE_UTILIZATION)) > 1.0} {
+    puts [format "FAIL utilization %.2f%% at the start with the spare cells, the target is %s%% +- 1" \
+            $counted $::env(CORE_UTILIZATION)]
     incr misses
   }
 } elseif {$stage eq "final"} {

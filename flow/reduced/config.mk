@@ -17,12 +17,13 @@ export FLOW_VARIANT = reduced
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The base die of 2907.84 x 1466.64 um loses 6% of its width at the east
-# edge (174.47 um). The core keeps the base margins and ends on the site
-# grid below that line, 5652 sites wide, so the strip is 174.72 um.
-unexport CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_SIZE
-export DIE_AREA  = 0 0 2733.12 1466.64
-export CORE_AREA = 10.08 11.34 2723.04 1455.30
+# The base die of 2863.20 x 1443.96 um (release 1.3) loses 6% of its width
+# at the east edge (171.79 um). The core keeps the base margins and ends on
+# the site grid below that line, 5565 sites wide, so the strip is 171.84 um:
+# the reduced core edge of flow/floorplan.tcl in the base.
+unexport CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN
+export DIE_AREA  = 0 0 2691.36 1443.96
+export CORE_AREA = 10.08 11.34 2681.28 1432.62
 
 # The floorplan script keeps the banks west of the reduced core edge. That
 # edge is now the core's own, so no strip is held back.
@@ -53,6 +54,6 @@ export SKIP_PIN_SWAP = 1
 # Checks
 # ----------------------------------------------------------------------------
 
-# The base cells over the narrower core already fill about 52%, so repair
-# has about four points left.
+# The base cells with the spares over the narrower core fill about 52% at
+# the start, so repair has about four points left.
 export UTILIZATION_MAX = 56
