@@ -3,15 +3,25 @@
 # ============================================================================
 
 # Sourced after the stock final report (POST_FINAL_REPORT_TCL), which reads
-# its one extracted SPEF for every corner. As the sign-off does, each corner
-# here gets its own copy of that extraction, with capacitance scaled by
-# RC_CAP_SCALE_<corner> (flow/scale_spef.py), and the worst setup and hold
-# slack of each corner are reported again from it: FLW 943 lines and
-# reports/.../6_final_corners.rpt.
+# its one extracted SPEF for every corner. As the sign-off does, the final
+# DEF is extracted once more with OpenROAD's OpenRCX and the platform's
+# rules (rcx_extract.tcl, 6_final_rcx.spef), each corner gets its own copy
+# of that extraction, with capacitance scaled by RC_CAP_SCALE_<corner>
+# (flow/scale_spef.py), and the worst setup and hold slack of each corner
+# are reported again from it: FLW 943 lines and
+# reports/.../6_final_corners.rpt. The layout tool's own engines read 0.8%
+# to 2.6% more capacitance than the sign-off's on the base layout of
+# release 1.3 (median net 3% to 6.5%), and its final setup 60 ps worse on a
+# path of 30 weak stages (runs/release_1_3.rst, Section 3).
 
-set spef $::env(RESULTS_DIR)/6_final.spef
-if {![file exists $spef]} {
-  utl::error FLW 942 "No extracted SPEF $spef for the corner copies."
+set spef $::env(RESULTS_DIR)/6_final_rcx.spef
+set log  $::env(LOG_DIR)/6_final_rcx.log
+file delete $spef
+set ::env(RCX_DEF)  $::env(RESULTS_DIR)/6_final.def
+set ::env(RCX_SPEF) $spef
+if {[catch {exec openroad -no_splash -no_init -threads 1 -exit \
+              $::env(FLOW_PROJECT_DIR)/flow/rcx_extract.tcl >& $log} error] || ![file exists $spef]} {
+  utl::error FLW 942 "No OpenRCX extraction $spef for the corner copies ($log): $error"
 }
 foreach corner $::env(CORNERS) {
   set copy $::env(RESULTS_DIR)/6_final_$corner.spef

@@ -73,10 +73,14 @@ $(VIEWS_DIR)/portofino.v: $(VIEWS_ODB) $(VIEWS_SCRIPTS)/write_netlist.tcl
 	  NETLIST_ODB=$(abspath $<) NETLIST_OUT=$(abspath $@).part
 	mv $@.part $@
 
-$(VIEWS_SPEF): $(VIEWS_ODB) $(VIEWS_SCRIPTS)/views_parasitics.tcl
+# The nominal parasitics are the final report's OpenRCX extraction of the
+# final DEF (final_corners.tcl, rcx_extract.tcl): the sign-off's engine and
+# rules, so that the views read the wire values that the block was signed
+# off with.
+$(VIEWS_SPEF): $(VIEWS_ODB)
 	mkdir -p $(@D)
-	$(VIEWS_FLOW) run RUN_SCRIPT=$(VIEWS_SCRIPTS)/views_parasitics.tcl RUN_LOG_NAME_STEM=views_parasitics \
-	  VIEWS_ODB=$(abspath $<) VIEWS_SPEF=$(abspath $@).part
+	test -s $(VIEWS_RESULTS)/6_final_rcx.spef
+	cp $(VIEWS_RESULTS)/6_final_rcx.spef $@.part
 	mv $@.part $@
 
 # The extraction rules are nominal only. The slow and fast copies scale every
