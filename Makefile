@@ -15,7 +15,8 @@ export PDK_ROOT FLOW_HOME
 
 .PHONY: all test ci bench mutants model place scan-inserted placed-checks early check-floorplan \
         check-floorplan-bad check-final picture picture-final equiv-placed final clock-check utilization-check \
-        utilization-check-bad power-sources signoff signoff-base path-report pins-release pins-release-placed \
+        utilization-check-bad power-sources signoff signoff-base path-report pins-release pins-release-placed pins-tables \
+        pins-order pins-order-bad \
         pins-release-bad spare-map clean FORCE
 
 all: place
@@ -47,8 +48,8 @@ STAMP_VARS_synth := LANES=$(LANES)
 # that config.mk names, so a change to a report script reruns no layout.
 STAMP_place := $(SYN_DIR)/portofino.v flow/config.mk constraints/portofino.sdc tools/flow.mk \
                $(addprefix flow/,outline.tcl scan_swap.tcl floorplan.tcl tracks.tcl pdn.tcl \
-                 scan_stitch.tcl clock_tree.tcl post_cts.tcl report_placed.tcl macro_ties.tcl spares.tcl \
-                 layer_rc.tcl final_corners.tcl scale_spef.py sram_hold.tcl \
+                 scan_stitch.tcl clock_tree.tcl post_cts.tcl report_placed.tcl macro_ties.tcl spares.tcl spare_plan.tcl \
+                 layer_rc.tcl final_corners.tcl rcx_extract.tcl scale_spef.py sram_hold.tcl \
                  sram_hold_repair.tcl) tools/repair_args.tcl tools/final_extraction.tcl
 
 # A stamp hashes generated inputs, so those are built first. Hashed before
@@ -147,10 +148,13 @@ utilization-check: $(FINAL_DEF)
 	$(FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/utilization.tcl RUN_LOG_NAME_STEM=utilization_final \
 	  UTILIZATION_LAYOUT=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb UTILIZATION_STAGE=final
 
-# The check must refuse a final layout over a limit that it exceeds.
+# The check must refuse a final layout over a limit that it exceeds, and a
+# floorplan two points under a start target.
 utilization-check-bad: $(FINAL_DEF)
 	! $(FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/utilization.tcl RUN_LOG_NAME_STEM=utilization_bad \
 	  UTILIZATION_LAYOUT=$(CURDIR)/$(FLOW_RESULTS)/6_final.odb UTILIZATION_STAGE=final UTILIZATION_MAX=40
+	! $(FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/utilization.tcl RUN_LOG_NAME_STEM=utilization_bad_start \
+	  UTILIZATION_LAYOUT=$(CURDIR)/$(FLOW_RESULTS)/2_floorplan.odb UTILIZATION_STAGE=start CORE_UTILIZATION=51
 
 # Feed points of the chip's supply straps, written into the [power] table
 power-sources: $(FINAL_DEF)
@@ -179,9 +183,11 @@ signoff-base: $(FINAL_DEF)
 	$(MAKE) scan-check $(FINAL_CHECKS) || status=1; \
 	$(MAKE) reset-check $(FINAL_CHECKS) || status=1; \
 	$(MAKE) utilization-check || status=1; \
+	$(MAKE) utilization-check-bad || status=1; \
 	$(MAKE) clock-check || status=1; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) pins-release || status=1; \
+	$(MAKE) pins-order pins-order-bad || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -198,16 +204,18 @@ check-final: $(FINAL_DEF)
 	$(FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
 	  CHECK_DEF=$(CURDIR)/$(FINAL_DEF)
 
-# The check must refuse a bank moved into the east strip.
+# The check must refuse a bank moved into the east strip, a core 10% too
+# low for the start utilization, and a spare flop wired into the logic.
 check-floorplan-bad: $(PLACED_DEF)
 	mkdir -p build/flow/bad
 	python3 flow/misplace_bank.py $(PLACED_DEF) build/flow/bad/bank_east.def
 	! $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_bad \
 	  CHECK_DEF=$(CURDIR)/build/flow/bad/bank_east.def
-	! $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_bad_core \
-	  CHECK_DEF=$(CURDIR)/$(PLACED_DEF) CORE_SIZE="2887.20 1443.96"
-	grep "core 2887.68 x 1443.96 um, the frozen outline is 2887.20 x 1443.96 um" \
-	  build/flow/logs/ihp-sg13g2/portofino/base/check_bad_core.log
+	python3 flow/break_outline.py $(FLOW_RESULTS)/2_floorplan.odb.def build/flow/bad/outline_low.def
+	! $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_bad_outline \
+	  CHECK_DEF=$(CURDIR)/build/flow/bad/outline_low.def
+	grep "FAIL: utilization 5[0-9].[0-9]*% at the start with 1[0-9]* um2 of planned spare cells, the target is 49% +- 1" \
+	  build/flow/logs/ihp-sg13g2/portofino/base/check_bad_outline.log
 	python3 flow/break_spare.py $(PLACED_DEF) build/flow/bad/spare_in_logic.def
 	! $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_bad_spare \
 	  CHECK_DEF=$(CURDIR)/build/flow/bad/spare_in_logic.def
@@ -237,14 +245,16 @@ spare-map: $(FINAL_DEF)
 placed-checks: check-floorplan check-floorplan-bad early
 
 # ---------------------------------------------------------------------------
-# Pins of release 1.0
+# Pins of release 1.3
 # ---------------------------------------------------------------------------
 
 # Each revision keeps the ports and every pin's layer, shape and place of
-# release 1.0, as listed in its committed table (written by release_pins.py
-# from the release's final DEF). Pins are fixed with the floorplan, so CI
-# checks the placed DEF, and sign-off the final one.
-PINS_RELEASE_BASE := flow/pins/release_1_0_base.csv
+# release 1.3, as listed in its committed table (written by release_pins.py
+# from the release's final DEF with make pins-tables). Pins are fixed with
+# the floorplan, so CI checks the placed DEF, and sign-off the final one.
+# The tables of release 1.0 (flow/pins/release_1_0_*.csv) hold the pins of
+# releases 1.0 to 1.2, whose outline release 1.3 made smaller.
+PINS_RELEASE_BASE := flow/pins/release_1_3_base.csv
 PINS_TABLE_CHECK  := python3 flow/check_pins.py --table
 
 pins-release: $(FINAL_DEF)
@@ -261,6 +271,27 @@ pins-release-bad: $(PLACED_DEF)
 	$(PINS_TABLE_CHECK) $(PINS_RELEASE_BASE) build/flow/bad/pin_moved.def | tee build/flow/bad/pin_moved.log; \
 	  status=$${PIPESTATUS[0]}; echo "exit $$status, 1 expected"; test $$status -eq 1
 	grep "^FAIL stub_valid port 0 shape 0: y " build/flow/bad/pin_moved.log
+
+# Release 1.3 placed the pins anew on its smaller outline: each must keep
+# the edge, layer, shape and order of release 1.0, on the tracks and with the
+# plan's spacing. The check must refuse two swapped west pins and a stub pin
+# moved by one track.
+PINS_ORDER_BASE := flow/pins/release_1_0_base.csv
+
+pins-order: $(PLACED_DEF)
+	python3 flow/check_pins.py --order $(PINS_ORDER_BASE) $(PLACED_DEF)
+
+pins-order-bad: $(PLACED_DEF)
+	mkdir -p build/flow/bad
+	python3 flow/break_pins.py $(PLACED_DEF) build/flow/bad/pins_swapped.def --swap 'pix_data[0]' 'pix_data[1]'
+	python3 flow/check_pins.py --order $(PINS_ORDER_BASE) build/flow/bad/pins_swapped.def \
+	  | tee build/flow/bad/pins_swapped.log; test $${PIPESTATUS[0]} -eq 1
+	grep "^FAIL west order differs from position 0: pix_data\[1\] where the table has pix_data\[0\]" \
+	  build/flow/bad/pins_swapped.log
+	python3 flow/break_pins.py $(PLACED_DEF) build/flow/bad/stub_moved.def --move stub_valid
+	python3 flow/check_pins.py --order $(PINS_ORDER_BASE) build/flow/bad/stub_moved.def \
+	  | tee build/flow/bad/stub_moved.log; test $${PIPESTATUS[0]} -eq 1
+	grep "^FAIL .*stub_valid.* apart, the stub pitch is 10 tracks" build/flow/bad/stub_moved.log
 
 # The last netlist of the placement flow, compared with the RTL.
 build/flow/placed.v: $(PLACED_DEF)
@@ -290,6 +321,7 @@ model:
 test: ci
 
 ci: mutants mutant-proof mutant-proof-bad synth place placed-checks pins-release-placed pins-release-bad \
+    pins-order pins-order-bad \
     equiv-placed scan-check scan-check-bad reset-check reset-check-bad reduced-ci \
     eco-config-check eco-config-bad
 
@@ -301,6 +333,13 @@ clean:
 # ---------------------------------------------------------------------------
 
 include flow/reduced/reduced.mk
+
+# The pin tables of a release, from the final DEFs of both revisions
+pins-tables: $(FINAL_DEF) $(REDUCED_FINAL_DEF)
+	python3 flow/release_pins.py $(FINAL_DEF) -o $(PINS_RELEASE_BASE) \
+	  --title 'Pin table of release 1.3, base revision (portofino)'
+	python3 flow/release_pins.py $(REDUCED_FINAL_DEF) -o $(PINS_RELEASE_REDUCED) \
+	  --title 'Pin table of release 1.3, reduced-outline revision (portofino_reduced)'
 
 # ---------------------------------------------------------------------------
 # Metal-only ECO of the base revision

@@ -15,6 +15,12 @@ With --table, one DEF is compared with a committed pin table written by
 release_pins.py: the same design, units and die, the same set of pins, and
 for every pin the same direction and use and, for each shape of each port,
 the same layer, rectangle, status, point, orientation and edge.
+
+With --order, one DEF in a new outline is compared with the table of an
+earlier release: every signal pin on the same edge, with the same layer and
+shape, in the same order along its edge; every pin on a routing track of its
+layer, neighbours at least MIN_TRACKS tracks apart, and the stub group
+STUB_TRACKS tracks from pin to pin, as the plan places them.
 """
 
 import argparse
@@ -25,6 +31,8 @@ import release_pins
 
 STRIP_PERCENT = 6.0
 SITE_WIDTH = 0.48
+MIN_TRACKS = 2
+STUB_TRACKS = 10
 
 
 class DefError(Exception):
@@ -147,6 +155,65 @@ def compare(base_path, reduced_path):
     return misses, counts
 
 
+def read_tracks(path):
+    """Return {(layer, axis): (start, step)} of a DEF's TRACKS statements."""
+    tracks = {}
+    for axis, start, step, layer in re.findall(
+            r"^TRACKS ([XY]) (-?\d+) DO \d+ STEP (\d+) LAYER (\S+) ;", open(path).read(), re.M):
+        tracks[(layer, axis)] = (int(start), int(step))
+    if not tracks:
+        raise DefError(f"{path}: no TRACKS statements")
+    return tracks
+
+
+def compare_order(table_path, def_path):
+    """Edges, order and spacing of a DEF's signal pins against an earlier table."""
+    head, table = release_pins.read_table(table_path)
+    units, die, pins = read_def(def_path)
+    tracks = read_tracks(def_path)
+    misses = []
+    wanted = {row["pin"]: row for row in table if row["use"] == "SIGNAL" and row["port"] == "0"}
+    if set(wanted) != set(pins):
+        misses.append(f"signal pins only in the table: {sorted(set(wanted) - set(pins))[:8]}, "
+                      f"only in the DEF: {sorted(set(pins) - set(wanted))[:8]}")
+    by_edge = {}
+    for name in sorted(set(wanted) & set(pins)):
+        row, pin = wanted[name], pins[name]
+        edge = edge_of(pin["box"], die)
+        if edge != row["edge"]:
+            misses.append(f"{name}: on edge {edge}, table {row['edge']}")
+            continue
+        rect = [int(row[c]) for c in ("x0", "y0", "x1", "y1")]
+        if pin["layer"] != row["layer"] or pin["rect"] != rect:
+            misses.append(f"{name}: shape {pin['layer']} {pin['rect']}, table {row['layer']} {rect}")
+        along = "y" if edge in ("west", "east") else "x"
+        track = tracks.get((pin["layer"], along.upper()))
+        if track is None:
+            misses.append(f"{name}: no {along.upper()} tracks of {pin['layer']} in the DEF")
+            continue
+        if (pin[along] - track[0]) % track[1]:
+            misses.append(f"{name}: {along} {pin[along]} is off the {pin['layer']} tracks")
+        by_edge.setdefault(edge, []).append((pin[along], int(row[along]), name, track[1]))
+    counts = {}
+    for edge, members in sorted(by_edge.items()):
+        counts[edge] = len(members)
+        new_order = [name for _, _, name, _ in sorted(members)]
+        old_order = [name for _, _, name, _ in sorted(members, key=lambda m: (m[1], m[2]))]
+        if new_order != old_order:
+            first = next(i for i, (a, b) in enumerate(zip(new_order, old_order)) if a != b)
+            misses.append(f"{edge} order differs from position {first}: {new_order[first]} "
+                          f"where the table has {old_order[first]}")
+        ordered = sorted(members)
+        for (a, _, name_a, step), (b, _, name_b, _) in zip(ordered, ordered[1:]):
+            if name_a.startswith("stub_") and name_b.startswith("stub_"):
+                if b - a != STUB_TRACKS * step:
+                    misses.append(f"{name_a} and {name_b}: {b - a} apart, the stub pitch is "
+                                  f"{STUB_TRACKS} tracks ({STUB_TRACKS * step})")
+            elif b - a < MIN_TRACKS * step:
+                misses.append(f"{name_a} and {name_b}: {b - a} apart, under {MIN_TRACKS} tracks")
+    return misses, counts
+
+
 def compare_table(table_path, def_path):
     """Differences between a DEF and a pin table, and (pins, shapes) of the table."""
     head, table = release_pins.read_table(table_path)
@@ -198,8 +265,29 @@ def main():
     parser.add_argument("defs", nargs="+", metavar="DEF",
                         help="base DEF and reduced DEF, or with --table the one DEF to check")
     parser.add_argument("--table", help="committed pin table (release_pins.py) to compare one DEF with")
+    parser.add_argument("--order", metavar="TABLE",
+                        help="earlier release's pin table whose edges and order one DEF must keep")
     parser.add_argument("--show", type=int, default=20, help="differences printed at most, with --table")
     args = parser.parse_args()
+
+    if args.order:
+        if len(args.defs) != 1:
+            parser.error("--order takes one DEF")
+        try:
+            misses, counts = compare_order(args.order, args.defs[0])
+        except (DefError, release_pins.DefError, OSError) as error:
+            print(f"Pin order check: {error}")
+            return 2
+        print(f"Pin order check: {args.defs[0]} against {args.order} ("
+              + ", ".join(f"{n} {edge}" for edge, n in counts.items()) + " pins)")
+        for miss in misses[:args.show]:
+            print(f"FAIL {miss}")
+        if len(misses) > args.show:
+            print(f"FAIL ... and {len(misses) - args.show} more differences")
+        if misses:
+            return 1
+        print("PASS")
+        return 0
 
     if args.table:
         if len(args.defs) != 1:

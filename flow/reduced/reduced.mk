@@ -19,7 +19,7 @@ REDUCED_NETLIST       := $(REDUCED_WORK)/final.v
 
 STAMP_reduced := $(SCAN_INSERTED) $(REDUCED_CONFIG) flow/config.mk constraints/portofino.sdc tools/flow.mk \
                  $(addprefix flow/,floorplan.tcl tracks.tcl pdn.tcl clock_tree.tcl post_cts.tcl report_placed.tcl \
-                   macro_ties.tcl spares.tcl layer_rc.tcl final_corners.tcl scale_spef.py sram_hold.tcl \
+                   macro_ties.tcl spares.tcl spare_plan.tcl layer_rc.tcl final_corners.tcl rcx_extract.tcl scale_spef.py sram_hold.tcl \
                  sram_hold_repair.tcl) tools/repair_args.tcl tools/final_extraction.tcl
 
 # The scan-inserted netlist is built before its hash is taken (see the
@@ -90,9 +90,9 @@ reduced-pins-bad: $(REDUCED_FLOORPLAN_DEF) $(PLACED_DEF)
 	python3 flow/break_pins.py $(REDUCED_FLOORPLAN_DEF) $(REDUCED_WORK)/bad/east.def --swap stub_valid 'stub_data[0]'
 	! python3 flow/check_pins.py $(PLACED_DEF) $(REDUCED_WORK)/bad/east.def
 
-# The ports and every pin's layer, shape and place of release 1.0, from the
+# The ports and every pin's layer, shape and place of release 1.3, from the
 # committed table; CI checks the floorplan, where the pins are fixed.
-PINS_RELEASE_REDUCED := flow/pins/release_1_0_reduced.csv
+PINS_RELEASE_REDUCED := flow/pins/release_1_3_reduced.csv
 
 reduced-pins-release: $(REDUCED_FINAL_DEF)
 	$(PINS_TABLE_CHECK) $(PINS_RELEASE_REDUCED) $(REDUCED_FINAL_DEF)
