@@ -89,8 +89,8 @@ figure = "bench_dropped"             # FIGURE dropped, clusters and stubs lost
 max    = 0
 
 [[goal]]
-figure = "die_area_um2"              # outline at 49% starting utilization, fixed at RTL freeze
-max    = 4270000
+figure = "die_area_um2"              # outline at 49% starting utilization of the release 1.2 netlist with its spare cells: about 4,135,000 um2
+max    = 4150000
 
 [[goal]]
 figure = "synth_cells"               # area recovery: 14% under the 53,666 cells of release 1.0

@@ -94,7 +94,6 @@ sources.VDD = [
   ["TopMetal1", 61.48, 850.00],
   ["TopMetal1", 61.48, 1050.00],
   ["TopMetal1", 61.48, 1250.00],
-  ["TopMetal1", 61.48, 1450.00],
   ["TopMetal1", 137.08, 50.00],
   ["TopMetal1", 137.08, 250.00],
   ["TopMetal1", 137.08, 450.00],
@@ -102,7 +101,6 @@ sources.VDD = [
   ["TopMetal1", 137.08, 850.00],
   ["TopMetal1", 137.08, 1050.00],
   ["TopMetal1", 137.08, 1250.00],
-  ["TopMetal1", 137.08, 1450.00],
   ["TopMetal1", 212.68, 50.00],
   ["TopMetal1", 212.68, 250.00],
   ["TopMetal1", 212.68, 450.00],
@@ -110,7 +108,6 @@ sources.VDD = [
   ["TopMetal1", 212.68, 850.00],
   ["TopMetal1", 212.68, 1050.00],
   ["TopMetal1", 212.68, 1250.00],
-  ["TopMetal1", 212.68, 1450.00],
   ["TopMetal1", 288.28, 50.00],
   ["TopMetal1", 288.28, 250.00],
   ["TopMetal1", 288.28, 450.00],
@@ -118,7 +115,6 @@ sources.VDD = [
   ["TopMetal1", 288.28, 850.00],
   ["TopMetal1", 288.28, 1050.00],
   ["TopMetal1", 288.28, 1250.00],
-  ["TopMetal1", 288.28, 1450.00],
   ["TopMetal1", 363.88, 50.00],
   ["TopMetal1", 363.88, 250.00],
   ["TopMetal1", 363.88, 450.00],
@@ -126,7 +122,6 @@ sources.VDD = [
   ["TopMetal1", 363.88, 850.00],
   ["TopMetal1", 363.88, 1050.00],
   ["TopMetal1", 363.88, 1250.00],
-  ["TopMetal1", 363.88, 1450.00],
   ["TopMetal1", 439.48, 50.00],
   ["TopMetal1", 439.48, 250.00],
   ["TopMetal1", 439.48, 450.00],
@@ -134,7 +129,6 @@ sources.VDD = [
   ["TopMetal1", 439.48, 850.00],
   ["TopMetal1", 439.48, 1050.00],
   ["TopMetal1", 439.48, 1250.00],
-  ["TopMetal1", 439.48, 1450.00],
   ["TopMetal1", 515.08, 50.00],
   ["TopMetal1", 515.08, 250.00],
   ["TopMetal1", 515.08, 450.00],
@@ -142,7 +136,6 @@ sources.VDD = [
   ["TopMetal1", 515.08, 850.00],
   ["TopMetal1", 515.08, 1050.00],
   ["TopMetal1", 515.08, 1250.00],
-  ["TopMetal1", 515.08, 1450.00],
   ["TopMetal1", 590.68, 50.00],
   ["TopMetal1", 590.68, 250.00],
   ["TopMetal1", 590.68, 450.00],
@@ -150,7 +143,6 @@ sources.VDD = [
   ["TopMetal1", 590.68, 850.00],
   ["TopMetal1", 590.68, 1050.00],
   ["TopMetal1", 590.68, 1250.00],
-  ["TopMetal1", 590.68, 1450.00],
   ["TopMetal1", 666.28, 50.00],
   ["TopMetal1", 666.28, 250.00],
   ["TopMetal1", 666.28, 450.00],
@@ -158,7 +150,6 @@ sources.VDD = [
   ["TopMetal1", 666.28, 850.00],
   ["TopMetal1", 666.28, 1050.00],
   ["TopMetal1", 666.28, 1250.00],
-  ["TopMetal1", 666.28, 1450.00],
   ["TopMetal1", 741.88, 50.00],
   ["TopMetal1", 741.88, 250.00],
   ["TopMetal1", 741.88, 450.00],
@@ -166,7 +157,6 @@ sources.VDD = [
   ["TopMetal1", 741.88, 850.00],
   ["TopMetal1", 741.88, 1050.00],
   ["TopMetal1", 741.88, 1250.00],
-  ["TopMetal1", 741.88, 1450.00],
   ["TopMetal1", 817.48, 50.00],
   ["TopMetal1", 817.48, 250.00],
   ["TopMetal1", 817.48, 450.00],
@@ -174,7 +164,6 @@ sources.VDD = [
   ["TopMetal1", 817.48, 850.00],
   ["TopMetal1", 817.48, 1050.00],
   ["TopMetal1", 817.48, 1250.00],
-  ["TopMetal1", 817.48, 1450.00],
   ["TopMetal1", 893.08, 50.00],
   ["TopMetal1", 893.08, 250.00],
   ["TopMetal1", 893.08, 450.00],
@@ -182,7 +171,6 @@ sources.VDD = [
   ["TopMetal1", 893.08, 850.00],
   ["TopMetal1", 893.08, 1050.00],
   ["TopMetal1", 893.08, 1250.00],
-  ["TopMetal1", 893.08, 1450.00],
   ["TopMetal1", 968.68, 50.00],
   ["TopMetal1", 968.68, 250.00],
   ["TopMetal1", 968.68, 450.00],
@@ -190,7 +178,6 @@ sources.VDD = [
   ["TopMetal1", 968.68, 850.00],
   ["TopMetal1", 968.68, 1050.00],
   ["TopMetal1", 968.68, 1250.00],
-  ["TopMetal1", 968.68, 1450.00],
   ["TopMetal1", 1044.28, 50.00],
   ["TopMetal1", 1044.28, 250.00],
   ["TopMetal1", 1044.28, 450.00],
@@ -198,7 +185,6 @@ sources.VDD = [
   ["TopMetal1", 1044.28, 850.00],
   ["TopMetal1", 1044.28, 1050.00],
   ["TopMetal1", 1044.28, 1250.00],
-  ["TopMetal1", 1044.28, 1450.00],
   ["TopMetal1", 1119.88, 50.00],
   ["TopMetal1", 1119.88, 250.00],
   ["TopMetal1", 1119.88, 450.00],
@@ -206,7 +192,6 @@ sources.VDD = [
   ["TopMetal1", 1119.88, 850.00],
   ["TopMetal1", 1119.88, 1050.00],
   ["TopMetal1", 1119.88, 1250.00],
-  ["TopMetal1", 1119.88, 1450.00],
   ["TopMetal1", 1195.48, 50.00],
   ["TopMetal1", 1195.48, 250.00],
   ["TopMetal1", 1195.48, 450.00],
@@ -214,7 +199,6 @@ sources.VDD = [
   ["TopMetal1", 1195.48, 850.00],
   ["TopMetal1", 1195.48, 1050.00],
   ["TopMetal1", 1195.48, 1250.00],
-  ["TopMetal1", 1195.48, 1450.00],
   ["TopMetal1", 1271.08, 50.00],
   ["TopMetal1", 1271.08, 250.00],
   ["TopMetal1", 1271.08, 450.00],
@@ -222,7 +206,6 @@ sources.VDD = [
   ["TopMetal1", 1271.08, 850.00],
   ["TopMetal1", 1271.08, 1050.00],
   ["TopMetal1", 1271.08, 1250.00],
-  ["TopMetal1", 1271.08, 1450.00],
   ["TopMetal1", 1346.68, 50.00],
   ["TopMetal1", 1346.68, 250.00],
   ["TopMetal1", 1346.68, 450.00],
@@ -230,7 +213,6 @@ sources.VDD = [
   ["TopMetal1", 1346.68, 850.00],
   ["TopMetal1", 1346.68, 1050.00],
   ["TopMetal1", 1346.68, 1250.00],
-  ["TopMetal1", 1346.68, 1450.00],
   ["TopMetal1", 1422.28, 50.00],
   ["TopMetal1", 1422.28, 250.00],
   ["TopMetal1", 1422.28, 450.00],
@@ -238,7 +220,6 @@ sources.VDD = [
   ["TopMetal1", 1422.28, 850.00],
   ["TopMetal1", 1422.28, 1050.00],
   ["TopMetal1", 1422.28, 1250.00],
-  ["TopMetal1", 1422.28, 1450.00],
   ["TopMetal1", 1497.88, 50.00],
   ["TopMetal1", 1497.88, 250.00],
   ["TopMetal1", 1497.88, 450.00],
@@ -246,7 +227,6 @@ sources.VDD = [
   ["TopMetal1", 1497.88, 850.00],
   ["TopMetal1", 1497.88, 1050.00],
   ["TopMetal1", 1497.88, 1250.00],
-  ["TopMetal1", 1497.88, 1450.00],
   ["TopMetal1", 1573.48, 50.00],
   ["TopMetal1", 1573.48, 250.00],
   ["TopMetal1", 1573.48, 450.00],
@@ -254,7 +234,6 @@ sources.VDD = [
   ["TopMetal1", 1573.48, 850.00],
   ["TopMetal1", 1573.48, 1050.00],
   ["TopMetal1", 1573.48, 1250.00],
-  ["TopMetal1", 1573.48, 1450.00],
   ["TopMetal1", 1649.08, 50.00],
   ["TopMetal1", 1649.08, 250.00],
   ["TopMetal1", 1649.08, 450.00],
@@ -262,7 +241,6 @@ sources.VDD = [
   ["TopMetal1", 1649.08, 850.00],
   ["TopMetal1", 1649.08, 1050.00],
   ["TopMetal1", 1649.08, 1250.00],
-  ["TopMetal1", 1649.08, 1450.00],
   ["TopMetal1", 1724.68, 50.00],
   ["TopMetal1", 1724.68, 250.00],
   ["TopMetal1", 1724.68, 450.00],
@@ -270,7 +248,6 @@ sources.VDD = [
   ["TopMetal1", 1724.68, 850.00],
   ["TopMetal1", 1724.68, 1050.00],
   ["TopMetal1", 1724.68, 1250.00],
-  ["TopMetal1", 1724.68, 1450.00],
   ["TopMetal1", 1800.28, 50.00],
   ["TopMetal1", 1800.28, 250.00],
   ["TopMetal1", 1800.28, 450.00],
@@ -278,7 +255,6 @@ sources.VDD = [
   ["TopMetal1", 1800.28, 850.00],
   ["TopMetal1", 1800.28, 1050.00],
   ["TopMetal1", 1800.28, 1250.00],
-  ["TopMetal1", 1800.28, 1450.00],
   ["TopMetal1", 1875.88, 50.00],
   ["TopMetal1", 1875.88, 250.00],
   ["TopMetal1", 1875.88, 450.00],
@@ -286,7 +262,6 @@ sources.VDD = [
   ["TopMetal1", 1875.88, 850.00],
   ["TopMetal1", 1875.88, 1050.00],
   ["TopMetal1", 1875.88, 1250.00],
-  ["TopMetal1", 1875.88, 1450.00],
   ["TopMetal1", 1951.48, 50.00],
   ["TopMetal1", 1951.48, 250.00],
   ["TopMetal1", 1951.48, 450.00],
@@ -294,7 +269,6 @@ sources.VDD = [
   ["TopMetal1", 1951.48, 850.00],
   ["TopMetal1", 1951.48, 1050.00],
   ["TopMetal1", 1951.48, 1250.00],
-  ["TopMetal1", 1951.48, 1450.00],
   ["TopMetal1", 2027.08, 50.00],
   ["TopMetal1", 2027.08, 250.00],
   ["TopMetal1", 2027.08, 450.00],
@@ -302,7 +276,6 @@ sources.VDD = [
   ["TopMetal1", 2027.08, 850.00],
   ["TopMetal1", 2027.08, 1050.00],
   ["TopMetal1", 2027.08, 1250.00],
-  ["TopMetal1", 2027.08, 1450.00],
   ["TopMetal1", 2102.68, 50.00],
   ["TopMetal1", 2102.68, 250.00],
   ["TopMetal1", 2102.68, 450.00],
@@ -310,7 +283,6 @@ sources.VDD = [
   ["TopMetal1", 2102.68, 850.00],
   ["TopMetal1", 2102.68, 1050.00],
   ["TopMetal1", 2102.68, 1250.00],
-  ["TopMetal1", 2102.68, 1450.00],
   ["TopMetal1", 2178.28, 50.00],
   ["TopMetal1", 2178.28, 250.00],
   ["TopMetal1", 2178.28, 450.00],
@@ -318,7 +290,6 @@ sources.VDD = [
   ["TopMetal1", 2178.28, 850.00],
   ["TopMetal1", 2178.28, 1050.00],
   ["TopMetal1", 2178.28, 1250.00],
-  ["TopMetal1", 2178.28, 1450.00],
   ["TopMetal1", 2253.88, 50.00],
   ["TopMetal1", 2253.88, 250.00],
   ["TopMetal1", 2253.88, 450.00],
@@ -326,7 +297,6 @@ sources.VDD = [
   ["TopMetal1", 2253.88, 850.00],
   ["TopMetal1", 2253.88, 1050.00],
   ["TopMetal1", 2253.88, 1250.00],
-  ["TopMetal1", 2253.88, 1450.00],
   ["TopMetal1", 2329.48, 50.00],
   ["TopMetal1", 2329.48, 250.00],
   ["TopMetal1", 2329.48, 450.00],
@@ -334,7 +304,6 @@ sources.VDD = [
   ["TopMetal1", 2329.48, 850.00],
   ["TopMetal1", 2329.48, 1050.00],
   ["TopMetal1", 2329.48, 1250.00],
-  ["TopMetal1", 2329.48, 1450.00],
   ["TopMetal1", 2405.08, 50.00],
   ["TopMetal1", 2405.08, 250.00],
   ["TopMetal1", 2405.08, 450.00],
@@ -342,7 +311,6 @@ sources.VDD = [
   ["TopMetal1", 2405.08, 850.00],
   ["TopMetal1", 2405.08, 1050.00],
   ["TopMetal1", 2405.08, 1250.00],
-  ["TopMetal1", 2405.08, 1450.00],
   ["TopMetal1", 2480.68, 50.00],
   ["TopMetal1", 2480.68, 250.00],
   ["TopMetal1", 2480.68, 450.00],
@@ -350,7 +318,6 @@ sources.VDD = [
   ["TopMetal1", 2480.68, 850.00],
   ["TopMetal1", 2480.68, 1050.00],
   ["TopMetal1", 2480.68, 1250.00],
-  ["TopMetal1", 2480.68, 1450.00],
   ["TopMetal1", 2556.28, 50.00],
   ["TopMetal1", 2556.28, 250.00],
   ["TopMetal1", 2556.28, 450.00],
@@ -358,7 +325,6 @@ sources.VDD = [
   ["TopMetal1", 2556.28, 850.00],
   ["TopMetal1", 2556.28, 1050.00],
   ["TopMetal1", 2556.28, 1250.00],
-  ["TopMetal1", 2556.28, 1450.00],
   ["TopMetal1", 2631.88, 50.00],
   ["TopMetal1", 2631.88, 250.00],
   ["TopMetal1", 2631.88, 450.00],
@@ -366,7 +332,6 @@ sources.VDD = [
   ["TopMetal1", 2631.88, 850.00],
   ["TopMetal1", 2631.88, 1050.00],
   ["TopMetal1", 2631.88, 1250.00],
-  ["TopMetal1", 2631.88, 1450.00],
   ["TopMetal1", 2707.48, 50.00],
   ["TopMetal1", 2707.48, 250.00],
   ["TopMetal1", 2707.48, 450.00],
@@ -374,7 +339,6 @@ sources.VDD = [
   ["TopMetal1", 2707.48, 850.00],
   ["TopMetal1", 2707.48, 1050.00],
   ["TopMetal1", 2707.48, 1250.00],
-  ["TopMetal1", 2707.48, 1450.00],
   ["TopMetal1", 2783.08, 50.00],
   ["TopMetal1", 2783.08, 250.00],
   ["TopMetal1", 2783.08, 450.00],
@@ -382,15 +346,6 @@ sources.VDD = [
   ["TopMetal1", 2783.08, 850.00],
   ["TopMetal1", 2783.08, 1050.00],
   ["TopMetal1", 2783.08, 1250.00],
-  ["TopMetal1", 2783.08, 1450.00],
-  ["TopMetal1", 2858.68, 50.00],
-  ["TopMetal1", 2858.68, 250.00],
-  ["TopMetal1", 2858.68, 450.00],
-  ["TopMetal1", 2858.68, 650.00],
-  ["TopMetal1", 2858.68, 850.00],
-  ["TopMetal1", 2858.68, 1050.00],
-  ["TopMetal1", 2858.68, 1250.00],
-  ["TopMetal1", 2858.68, 1450.00],
 ]
 sources.VSS = [
   ["TopMetal1", 23.68, 150.00],
@@ -659,20 +614,14 @@ sources.VSS = [
   ["TopMetal1", 2820.88, 950.00],
   ["TopMetal1", 2820.88, 1150.00],
   ["TopMetal1", 2820.88, 1350.00],
-  ["TopMetal1", 2896.48, 150.00],
-  ["TopMetal1", 2896.48, 350.00],
-  ["TopMetal1", 2896.48, 550.00],
-  ["TopMetal1", 2896.48, 750.00],
-  ["TopMetal1", 2896.48, 950.00],
-  ["TopMetal1", 2896.48, 1150.00],
-  ["TopMetal1", 2896.48, 1350.00],
 ]
 
 # ----------------------------------------------------------------------------
 # Frozen
 # ----------------------------------------------------------------------------
 
-# The released base layout is the start. A metal-only change keeps every
+# The released base layout (release 1.3) is the start: the final DEF
+# that make builds from this commit. A metal-only change keeps every
 # cell, fill cell included, in its place (base_layers), and the ports, pins
 # and outline; it may only rewire, spare cells included.
 [frozen]

@@ -5,10 +5,11 @@
 include = "signoff/portofino.limits.toml"
 design  = "design.json"
 
-# The east strip of the base die, 174.72 um, goes to the output formatter.
+# The east strip of the base die, 171.84 um, goes to the output formatter:
+# 2691.36 x 1443.96 um (release 1.3).
 [[goal]]
 figure = "die_area_um2"
-max    = 4008504
+max    = 3886217
 
 # ----------------------------------------------------------------------------
 # Frozen start
@@ -113,7 +114,6 @@ sources.VDD = [
   ["TopMetal1", 61.48, 850.00],
   ["TopMetal1", 61.48, 1050.00],
   ["TopMetal1", 61.48, 1250.00],
-  ["TopMetal1", 61.48, 1450.00],
   ["TopMetal1", 137.08, 50.00],
   ["TopMetal1", 137.08, 250.00],
   ["TopMetal1", 137.08, 450.00],
@@ -121,7 +121,6 @@ sources.VDD = [
   ["TopMetal1", 137.08, 850.00],
   ["TopMetal1", 137.08, 1050.00],
   ["TopMetal1", 137.08, 1250.00],
-  ["TopMetal1", 137.08, 1450.00],
   ["TopMetal1", 212.68, 50.00],
   ["TopMetal1", 212.68, 250.00],
   ["TopMetal1", 212.68, 450.00],
@@ -129,7 +128,6 @@ sources.VDD = [
   ["TopMetal1", 212.68, 850.00],
   ["TopMetal1", 212.68, 1050.00],
   ["TopMetal1", 212.68, 1250.00],
-  ["TopMetal1", 212.68, 1450.00],
   ["TopMetal1", 288.28, 50.00],
   ["TopMetal1", 288.28, 250.00],
   ["TopMetal1", 288.28, 450.00],
@@ -137,7 +135,6 @@ sources.VDD = [
   ["TopMetal1", 288.28, 850.00],
   ["TopMetal1", 288.28, 1050.00],
   ["TopMetal1", 288.28, 1250.00],
-  ["TopMetal1", 288.28, 1450.00],
   ["TopMetal1", 363.88, 50.00],
   ["TopMetal1", 363.88, 250.00],
   ["TopMetal1", 363.88, 450.00],
@@ -145,7 +142,6 @@ sources.VDD = [
   ["TopMetal1", 363.88, 850.00],
   ["TopMetal1", 363.88, 1050.00],
   ["TopMetal1", 363.88, 1250.00],
-  ["TopMetal1", 363.88, 1450.00],
   ["TopMetal1", 439.48, 50.00],
   ["TopMetal1", 439.48, 250.00],
   ["TopMetal1", 439.48, 450.00],
@@ -153,7 +149,6 @@ sources.VDD = [
   ["TopMetal1", 439.48, 850.00],
   ["TopMetal1", 439.48, 1050.00],
   ["TopMetal1", 439.48, 1250.00],
-  ["TopMetal1", 439.48, 1450.00],
   ["TopMetal1", 515.08, 50.00],
   ["TopMetal1", 515.08, 250.00],
   ["TopMetal1", 515.08, 450.00],
@@ -161,7 +156,6 @@ sources.VDD = [
   ["TopMetal1", 515.08, 850.00],
   ["TopMetal1", 515.08, 1050.00],
   ["TopMetal1", 515.08, 1250.00],
-  ["TopMetal1", 515.08, 1450.00],
   ["TopMetal1", 590.68, 50.00],
   ["TopMetal1", 590.68, 250.00],
   ["TopMetal1", 590.68, 450.00],
@@ -169,7 +163,6 @@ sources.VDD = [
   ["TopMetal1", 590.68, 850.00],
   ["TopMetal1", 590.68, 1050.00],
   ["TopMetal1", 590.68, 1250.00],
-  ["TopMetal1", 590.68, 1450.00],
   ["TopMetal1", 666.28, 50.00],
   ["TopMetal1", 666.28, 250.00],
   ["TopMetal1", 666.28, 450.00],
@@ -177,7 +170,6 @@ sources.VDD = [
   ["TopMetal1", 666.28, 850.00],
   ["TopMetal1", 666.28, 1050.00],
   ["TopMetal1", 666.28, 1250.00],
-  ["TopMetal1", 666.28, 1450.00],
   ["TopMetal1", 741.88, 50.00],
   ["TopMetal1", 741.88, 250.00],
   ["TopMetal1", 741.88, 450.00],
@@ -185,7 +177,6 @@ sources.VDD = [
   ["TopMetal1", 741.88, 850.00],
   ["TopMetal1", 741.88, 1050.00],
   ["TopMetal1", 741.88, 1250.00],
-  ["TopMetal1", 741.88, 1450.00],
   ["TopMetal1", 817.48, 50.00],
   ["TopMetal1", 817.48, 250.00],
   ["TopMetal1", 817.48, 450.00],
@@ -193,7 +184,6 @@ sources.VDD = [
   ["TopMetal1", 817.48, 850.00],
   ["TopMetal1", 817.48, 1050.00],
   ["TopMetal1", 817.48, 1250.00],
-  ["TopMetal1", 817.48, 1450.00],
   ["TopMetal1", 893.08, 50.00],
   ["TopMetal1", 893.08, 250.00],
   ["TopMetal1", 893.08, 450.00],
@@ -201,7 +191,6 @@ sources.VDD = [
   ["TopMetal1", 893.08, 850.00],
   ["TopMetal1", 893.08, 1050.00],
   ["TopMetal1", 893.08, 1250.00],
-  ["TopMetal1", 893.08, 1450.00],
   ["TopMetal1", 968.68, 50.00],
   ["TopMetal1", 968.68, 250.00],
   ["TopMetal1", 968.68, 450.00],
@@ -209,7 +198,6 @@ sources.VDD = [
   ["TopMetal1", 968.68, 850.00],
   ["TopMetal1", 968.68, 1050.00],
   ["TopMetal1", 968.68, 1250.00],
-  ["TopMetal1", 968.68, 1450.00],
   ["TopMetal1", 1044.28, 50.00],
   ["TopMetal1", 1044.28, 250.00],
   ["TopMetal1", 1044.28, 450.00],
@@ -217,7 +205,6 @@ sources.VDD = [
   ["TopMetal1", 1044.28, 850.00],
   ["TopMetal1", 1044.28, 1050.00],
   ["TopMetal1", 1044.28, 1250.00],
-  ["TopMetal1", 1044.28, 1450.00],
   ["TopMetal1", 1119.88, 50.00],
   ["TopMetal1", 1119.88, 250.00],
   ["TopMetal1", 1119.88, 450.00],
@@ -225,7 +212,6 @@ sources.VDD = [
   ["TopMetal1", 1119.88, 850.00],
   ["TopMetal1", 1119.88, 1050.00],
   ["TopMetal1", 1119.88, 1250.00],
-  ["TopMetal1", 1119.88, 1450.00],
   ["TopMetal1", 1195.48, 50.00],
   ["TopMetal1", 1195.48, 250.00],
   ["TopMetal1", 1195.48, 450.00],
@@ -233,7 +219,6 @@ sources.VDD = [
   ["TopMetal1", 1195.48, 850.00],
   ["TopMetal1", 1195.48, 1050.00],
   ["TopMetal1", 1195.48, 1250.00],
-  ["TopMetal1", 1195.48, 1450.00],
   ["TopMetal1", 1271.08, 50.00],
   ["TopMetal1", 1271.08, 250.00],
   ["TopMetal1", 1271.08, 450.00],
@@ -241,7 +226,6 @@ sources.VDD = [
   ["TopMetal1", 1271.08, 850.00],
   ["TopMetal1", 1271.08, 1050.00],
   ["TopMetal1", 1271.08, 1250.00],
-  ["TopMetal1", 1271.08, 1450.00],
   ["TopMetal1", 1346.68, 50.00],
   ["TopMetal1", 1346.68, 250.00],
   ["TopMetal1", 1346.68, 450.00],
@@ -249,7 +233,6 @@ sources.VDD = [
   ["TopMetal1", 1346.68, 850.00],
   ["TopMetal1", 1346.68, 1050.00],
   ["TopMetal1", 1346.68, 1250.00],
-  ["TopMetal1", 1346.68, 1450.00],
   ["TopMetal1", 1422.28, 50.00],
   ["TopMetal1", 1422.28, 250.00],
   ["TopMetal1", 1422.28, 450.00],
@@ -257,7 +240,6 @@ sources.VDD = [
   ["TopMetal1", 1422.28, 850.00],
   ["TopMetal1", 1422.28, 1050.00],
   ["TopMetal1", 1422.28, 1250.00],
-  ["TopMetal1", 1422.28, 1450.00],
   ["TopMetal1", 1497.88, 50.00],
   ["TopMetal1", 1497.88, 250.00],
   ["TopMetal1", 1497.88, 450.00],
@@ -265,7 +247,6 @@ sources.VDD = [
   ["TopMetal1", 1497.88, 850.00],
   ["TopMetal1", 1497.88, 1050.00],
   ["TopMetal1", 1497.88, 1250.00],
-  ["TopMetal1", 1497.88, 1450.00],
   ["TopMetal1", 1573.48, 50.00],
   ["TopMetal1", 1573.48, 250.00],
   ["TopMetal1", 1573.48, 450.00],
@@ -273,7 +254,6 @@ sources.VDD = [
   ["TopMetal1", 1573.48, 850.00],
   ["TopMetal1", 1573.48, 1050.00],
   ["TopMetal1", 1573.48, 1250.00],
-  ["TopMetal1", 1573.48, 1450.00],
   ["TopMetal1", 1649.08, 50.00],
   ["TopMetal1", 1649.08, 250.00],
   ["TopMetal1", 1649.08, 450.00],
@@ -281,7 +261,6 @@ sources.VDD = [
   ["TopMetal1", 1649.08, 850.00],
   ["TopMetal1", 1649.08, 1050.00],
   ["TopMetal1", 1649.08, 1250.00],
-  ["TopMetal1", 1649.08, 1450.00],
   ["TopMetal1", 1724.68, 50.00],
   ["TopMetal1", 1724.68, 250.00],
   ["TopMetal1", 1724.68, 450.00],
@@ -289,7 +268,6 @@ sources.VDD = [
   ["TopMetal1", 1724.68, 850.00],
   ["TopMetal1", 1724.68, 1050.00],
   ["TopMetal1", 1724.68, 1250.00],
-  ["TopMetal1", 1724.68, 1450.00],
   ["TopMetal1", 1800.28, 50.00],
   ["TopMetal1", 1800.28, 250.00],
   ["TopMetal1", 1800.28, 450.00],
@@ -297,7 +275,6 @@ sources.VDD = [
   ["TopMetal1", 1800.28, 850.00],
   ["TopMetal1", 1800.28, 1050.00],
   ["TopMetal1", 1800.28, 1250.00],
-  ["TopMetal1", 1800.28, 1450.00],
   ["TopMetal1", 1875.88, 50.00],
   ["TopMetal1", 1875.88, 250.00],
   ["TopMetal1", 1875.88, 450.00],
@@ -305,7 +282,6 @@ sources.VDD = [
   ["TopMetal1", 1875.88, 850.00],
   ["TopMetal1", 1875.88, 1050.00],
   ["TopMetal1", 1875.88, 1250.00],
-  ["TopMetal1", 1875.88, 1450.00],
   ["TopMetal1", 1951.48, 50.00],
   ["TopMetal1", 1951.48, 250.00],
   ["TopMetal1", 1951.48, 450.00],
@@ -313,7 +289,6 @@ sources.VDD = [
   ["TopMetal1", 1951.48, 850.00],
   ["TopMetal1", 1951.48, 1050.00],
   ["TopMetal1", 1951.48, 1250.00],
-  ["TopMetal1", 1951.48, 1450.00],
   ["TopMetal1", 2027.08, 50.00],
   ["TopMetal1", 2027.08, 250.00],
   ["TopMetal1", 2027.08, 450.00],
@@ -321,7 +296,6 @@ sources.VDD = [
   ["TopMetal1", 2027.08, 850.00],
   ["TopMetal1", 2027.08, 1050.00],
   ["TopMetal1", 2027.08, 1250.00],
-  ["TopMetal1", 2027.08, 1450.00],
   ["TopMetal1", 2102.68, 50.00],
   ["TopMetal1", 2102.68, 250.00],
   ["TopMetal1", 2102.68, 450.00],
@@ -329,7 +303,6 @@ sources.VDD = [
   ["TopMetal1", 2102.68, 850.00],
   ["TopMetal1", 2102.68, 1050.00],
   ["TopMetal1", 2102.68, 1250.00],
-  ["TopMetal1", 2102.68, 1450.00],
   ["TopMetal1", 2178.28, 50.00],
   ["TopMetal1", 2178.28, 250.00],
   ["TopMetal1", 2178.28, 450.00],
@@ -337,7 +310,6 @@ sources.VDD = [
   ["TopMetal1", 2178.28, 850.00],
   ["TopMetal1", 2178.28, 1050.00],
   ["TopMetal1", 2178.28, 1250.00],
-  ["TopMetal1", 2178.28, 1450.00],
   ["TopMetal1", 2253.88, 50.00],
   ["TopMetal1", 2253.88, 250.00],
   ["TopMetal1", 2253.88, 450.00],
@@ -345,7 +317,6 @@ sources.VDD = [
   ["TopMetal1", 2253.88, 850.00],
   ["TopMetal1", 2253.88, 1050.00],
   ["TopMetal1", 2253.88, 1250.00],
-  ["TopMetal1", 2253.88, 1450.00],
   ["TopMetal1", 2329.48, 50.00],
   ["TopMetal1", 2329.48, 250.00],
   ["TopMetal1", 2329.48, 450.00],
@@ -353,7 +324,6 @@ sources.VDD = [
   ["TopMetal1", 2329.48, 850.00],
   ["TopMetal1", 2329.48, 1050.00],
   ["TopMetal1", 2329.48, 1250.00],
-  ["TopMetal1", 2329.48, 1450.00],
   ["TopMetal1", 2405.08, 50.00],
   ["TopMetal1", 2405.08, 250.00],
   ["TopMetal1", 2405.08, 450.00],
@@ -361,7 +331,6 @@ sources.VDD = [
   ["TopMetal1", 2405.08, 850.00],
   ["TopMetal1", 2405.08, 1050.00],
   ["TopMetal1", 2405.08, 1250.00],
-  ["TopMetal1", 2405.08, 1450.00],
   ["TopMetal1", 2480.68, 50.00],
   ["TopMetal1", 2480.68, 250.00],
   ["TopMetal1", 2480.68, 450.00],
@@ -369,7 +338,6 @@ sources.VDD = [
   ["TopMetal1", 2480.68, 850.00],
   ["TopMetal1", 2480.68, 1050.00],
   ["TopMetal1", 2480.68, 1250.00],
-  ["TopMetal1", 2480.68, 1450.00],
   ["TopMetal1", 2556.28, 50.00],
   ["TopMetal1", 2556.28, 250.00],
   ["TopMetal1", 2556.28, 450.00],
@@ -377,7 +345,6 @@ sources.VDD = [
   ["TopMetal1", 2556.28, 850.00],
   ["TopMetal1", 2556.28, 1050.00],
   ["TopMetal1", 2556.28, 1250.00],
-  ["TopMetal1", 2556.28, 1450.00],
   ["TopMetal1", 2631.88, 50.00],
   ["TopMetal1", 2631.88, 250.00],
   ["TopMetal1", 2631.88, 450.00],
@@ -385,15 +352,6 @@ sources.VDD = [
   ["TopMetal1", 2631.88, 850.00],
   ["TopMetal1", 2631.88, 1050.00],
   ["TopMetal1", 2631.88, 1250.00],
-  ["TopMetal1", 2631.88, 1450.00],
-  ["TopMetal1", 2707.48, 50.00],
-  ["TopMetal1", 2707.48, 250.00],
-  ["TopMetal1", 2707.48, 450.00],
-  ["TopMetal1", 2707.48, 650.00],
-  ["TopMetal1", 2707.48, 850.00],
-  ["TopMetal1", 2707.48, 1050.00],
-  ["TopMetal1", 2707.48, 1250.00],
-  ["TopMetal1", 2707.48, 1450.00],
 ]
 sources.VSS = [
   ["TopMetal1", 23.68, 150.00],

@@ -26,7 +26,8 @@ FROZEN = """
 # Frozen
 # ----------------------------------------------------------------------------
 
-# The released base layout is the start. A metal-only change keeps every
+# The released base layout (release {release}) is the start: the final DEF
+# that make builds from this commit. A metal-only change keeps every
 # cell, fill cell included, in its place (base_layers), and the ports, pins
 # and outline; it may only rewire, spare cells included.
 [frozen]
@@ -41,6 +42,7 @@ def main():
     parser.add_argument("--base", default="signoff/portofino.toml")
     parser.add_argument("--out", default="signoff/portofino_eco.toml")
     parser.add_argument("--variant", default="eco")
+    parser.add_argument("--release", default="1.3", help="release of the base layout that is the start")
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
 
@@ -63,7 +65,8 @@ def main():
     lines = text.splitlines(keepends=True)
     while lines and lines[0].startswith("#"):
         lines.pop(0)
-    text = HEADER + "".join(lines).rstrip("\n") + "\n" + FROZEN.format(start=f"{base_dir}/6_final.def")
+    text = HEADER + "".join(lines).rstrip("\n") + "\n" + FROZEN.format(start=f"{base_dir}/6_final.def",
+                                                                        release=args.release)
 
     if args.check:
         try:
