@@ -36,4 +36,25 @@ foreach corner $::env(CORNERS) {
   utl::info FLW 943 "Final timing, $line"
   puts $report $line
 }
+
+# The flow's SDC leaves scan_en and test_mode free, so that shift paths are
+# repaired too, and so times paths from them that neither of the sign-off's
+# modes has, since each holds both by case analysis: in the reduced layout
+# of release 1.3 the worst setup was test_mode to the framer's clears
+# (recovery, +0.476 ns) where the sign-off's worst was +0.730 ns. The mode
+# func is the flow's SDC with both held at 0, and its figures are the ones
+# to set beside the sign-off's setup; hold in the flow's SDC covers the
+# shift paths as well.
+set test_ports [get_ports {scan_en test_mode}]
+if {[llength $test_ports] != 2} {
+  utl::error FLW 946 "Final timing: ports scan_en and test_mode not found."
+}
+set_case_analysis 0 $test_ports
+foreach corner $::env(CORNERS) {
+  set line [format "mode func, corner %s: worst setup slack %.3f ns, worst hold slack %.3f ns" $corner \
+              [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  utl::info FLW 947 "Final timing, $line"
+  puts $report $line
+}
+unset_case_analysis $test_ports
 close $report
