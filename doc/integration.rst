@@ -11,19 +11,19 @@ Portofino-SF integration notes
 
 Portofino-SF finds the pixel-strip stubs of one sensor half. It is one flat
 cell, ``portofino``, in IHP SG13G2 with ten ``RM_IHPSG13_2P_256x32_c2_bm_bist``
-SRAM banks and 45,636 synthesized cells (releases 1.1 and 1.2). Its
+SRAM banks and 45,636 synthesized cells (releases 1.1 to 1.3). Its
 ports, formats, registers and resets are specified in the Portofino-SF
 interface, and its floorplan and clocking in the Portofino-SF implementation
 plan.
 
 The block is delivered in two revisions, both laid out from one frozen
-scan-inserted netlist with the same constraints. Release 1.2 of both
-revisions and their views was built in run release-4, a ``make signoff`` of
-commit 4790f1f with an empty build folder (Section 2.2). Both revisions
-passed their sign-off and every project check (Section 11). The reduced revision gives up a strip along the east
-edge to the output formatter. Its strip is 6% of the base width (174.47 um)
-rounded up to whole 0.48 um sites, which is 364 sites or 174.72 um (6.01%).
-The two revisions are compared below.
+scan-inserted netlist with the same constraints. Release 1.3 of both
+revisions and their views was built in run release-6, a ``make signoff``
+with an empty build folder (Section 2.3). Both revisions passed their
+sign-off and every project check (Section 11). The reduced revision gives up
+a strip along the east edge to the output formatter. Its strip is 6% of the
+base width (171.79 um) rounded up to whole 0.48 um sites, which is 358
+sites or 171.84 um (6.00%). The two revisions are compared below.
 
 .. table:: Revisions
 
@@ -32,18 +32,18 @@ The two revisions are compared below.
    ==========================  ==========================  ==========================
    revision                    ``portofino``               ``portofino_reduced``
    cell in the views           ``portofino``               ``portofino``
-   die                         2907.84 x 1466.64 um        2733.12 x 1466.64 um
-   core                        2887.68 x 1443.96 um        2712.96 x 1443.96 um
+   die                         2863.20 x 1443.96 um        2691.36 x 1443.96 um
+   core                        2843.04 x 1421.28 um        2671.20 x 1421.28 um
    core origin                 (10.08, 11.34) um           (10.08, 11.34) um
    west, north and south pins  Section 5.2                 base position, layer and
                                                            shape
-   east pins (``stub_*``)      on the edge at 2907.84 um   on the edge at 2733.12 um,
+   east pins (``stub_*``)      on the edge at 2863.20 um   on the edge at 2691.36 um,
                                                            base y and order
    SRAM banks                  Section 5.1                 base positions
    supply pins                 Section 5.3                 recomputed for the outline
    scan chains                 Section 9                   base chains
-   placement, tree, routing    run release-4               redone in run release-4
-   spare cells                 99 clusters, 1,188 cells    92 clusters, 1,104 cells
+   placement, tree, routing    run release-6               redone in run release-6
+   spare cells                 106 clusters, 1,272 cells   105 clusters, 1,260 cells
    views                       ``build/views/base/``       ``build/views/reduced/``
    ==========================  ==========================  ==========================
 
@@ -173,6 +173,64 @@ release-4, and Section 11 gives its figures. The reference registers of
 Section 4.3, the clock latency of Section 6.2 and the port slack of Section
 7 are those of run release-4 for both revisions.
 
+2.3 Release 1.3
+---------------
+
+Release 1.3 gives the block a smaller outline, sized for the netlist of
+releases 1.1 and 1.2 with its spare cells at the plan's starting
+utilization of 49% (the Portofino-SF implementation plan, Section 7.1).
+Releases 1.0 to 1.2 kept the outline that release 1.0 sized for its 53,666
+cells, in which the 45,636 cells of release 1.1 started at 47.1%. The RTL
+(commit c0fd783) and the synthesized netlist are release 1.1's; the chip
+sees the changes below.
+
+.. table:: Release 1.3 against release 1.2
+
+   ================================  =======  ==============================================
+   Item                              Changed  Release 1.3, run release-6
+   ================================  =======  ==============================================
+   die, base                         yes      2863.20 x 1443.96 um (4,134,346 um2), was
+                                              2907.84 x 1466.64 um (4,264,750 um2)
+   die, reduced                      yes      2691.36 x 1443.96 um (3,886,216 um2), was
+                                              2733.12 x 1466.64 um
+   east strip                        yes      171.84 um, 6% of the new width on the site
+                                              grid (was 174.72 um)
+   core                              yes      2843.04 x 1421.28 um base, 2671.20 x 1421.28
+                                              um reduced; the same margins, 10.08 and
+                                              11.34 um
+   SRAM banks                        yes      new positions, the same rows, orientations
+                                              and order (Section 5.1)
+   signal pins                       yes      every pin placed anew: the same edge, layer,
+                                              shape and order, new positions (Section 5.2)
+   supply pins, feed points          yes      37 VDD and 38 VSS straps base, 35 and 36
+                                              reduced; feed points by the same rule
+                                              (Section 5.3)
+   abstract                          yes      new outline, pins and obstruction
+   timing models, parasitics         yes      from the new layout; the nominal SPEF is
+                                              the sign-off's extraction engine (OpenRCX)
+   clock latency, port slack         yes      Sections 6.2 and 7
+   spare cells                       yes      the same plan over the new core: 106
+                                              clusters base, 105 reduced
+   function, synthesized netlist     no       release 1.1's, 45,636 cells
+   clocks, constraints               no       ``constraints/`` as in release 1.0
+   ports                             no       names, directions, widths and order
+   pin edges and order               no       checked against release 1.0's tables
+   spare plan                        no       the same cluster, grid and dense tiles
+   view files                        no       the files of Section 4.1
+   ================================  =======  ==============================================
+
+The chip's floorplan and its routes to the block must follow the new pin
+positions: pins keep their edge and order, but not their place, since the
+die is 44.64 um narrower and 22.68 um lower. The pin
+tables of release 1.3 (``flow/pins/release_1_3_base.csv`` and
+``flow/pins/release_1_3_reduced.csv``) list every pin of both revisions and
+are the reference of later releases; those of release 1.0 hold releases 1.0
+to 1.2. The reduced revision keeps the base's west, north and south pins at
+their exact positions and its east pins in their order, as before. The scan
+chains are stitched again in the new placement (Section 9): the same flops,
+domains and lengths in a new order. A chip's supply straps at the pitch of
+Section 5.3 give the feed points of the new pins.
+
 3 Choosing a revision
 =====================
 
@@ -293,8 +351,20 @@ The origin of the block is its south-west corner. The core is inset 10.08 um
 from the west and east edges and 11.34 um from the south and north edges in
 both revisions. The ten SRAM banks stand in four rows, placed as R0 or MX
 only, at the same positions in both revisions. The eastmost banks (2 and 9)
-end at x = 2722.67 um, west of the reduced core edge at 2723.04 um. The bank
-positions were checked unchanged in runs release-3 and release-4.
+end at x = 2680.91 um, west of the reduced core edge at 2681.28 um. Release
+1.3 moved every bank with its smaller outline (Section 2.3); the rows,
+orientations and order are those of releases 1.0 to 1.2.
+
+.. table:: Bank positions, release 1.3 (lower-left corner of the placed macro)
+
+   ========  =================  ==========================  ===========
+   Banks     Row                x (um)                      y (um)
+   ========  =================  ==========================  ===========
+   0, 1, 2   north edge, R0     412.32, 1195.20, 1978.08    1292.76
+   3, 4      centre upper, MX   602.40, 1385.28             733.32
+   5, 6      centre lower, R0   602.40, 1385.28             574.56
+   7, 8, 9   south edge, MX     412.32, 1195.20, 1978.08    11.34
+   ========  =================  ==========================  ===========
 
 5.2 Signal pins
 ---------------
@@ -315,13 +385,16 @@ The signal pins are grouped by edge as listed below.
 
 Every west, north and south pin of the reduced revision keeps its base
 position, layer and shape. The east pins keep their y and their order and
-move to the new east edge. The table below is written by ``doc/pin_table.py``
-from the final DEF of run release-3 with the command below, and it is the
-same as that of release 1.0; written again from the final DEF of run
-release-4, it is unchanged::
+move to the new east edge. Release 1.3 placed every pin anew on its outline,
+on the same edge, in the same order and by the same spacing rules as
+releases 1.0 to 1.2 (``make pins-order``); the pin tables of release 1.3
+(``flow/pins/release_1_3_base.csv``, ``flow/pins/release_1_3_reduced.csv``)
+hold every pin's shape and place. The table below is written by
+``doc/pin_table.py`` from the final DEF of release 1.3 with the command
+below::
 
    python3 doc/pin_table.py build/flow/results/ihp-sg13g2/portofino/base/6_final.def \
-     --reduced-width 2733.12 > doc/pin_table.inc
+     --reduced-width 2691.36 > doc/pin_table.inc
 
 .. include:: pin_table.inc
 
@@ -336,15 +409,18 @@ is joined to ``VDD`` inside the block. The supply pins of the base revision
 are listed below. Those of the reduced revision are recomputed for its
 outline and stand in its abstract.
 
-.. table:: Supply pins of the base revision, run release-3
+.. table:: Supply pins of the base revision, release 1.3
 
    ====  ======  ===================  ===================================
    Net   Straps  Centres x (um)       y (um)
    ====  ======  ===================  ===================================
-   VDD   38      61.48 to 2858.68     11.12 to 1455.52
-   VSS   39      23.68 to 2896.48     11.12 to 1455.52, eight straps
-                                      10.71 to 1455.93
+   VDD   37      61.48 to 2783.08     11.12 to 1432.84
+   VSS   38      23.68 to 2820.88     11.12 to 1432.84, seven straps
+                                      10.71 to 1433.25
    ====  ======  ===================  ===================================
+
+The reduced revision has 35 VDD straps (61.48 to 2631.88 um) and 36 VSS
+straps (23.68 to 2669.68 um) on the same heights.
 
 The chip feeds the block from its own TopMetal2 straps, which run east-west.
 The block assumes one VDD and one VSS strap every 200 um, the first VDD strap
@@ -352,12 +428,12 @@ at y = 50 um and the first VSS strap at y = 150 um from the block's origin.
 Each crossing of such a strap with a TopMetal1 pin of the same net is a feed
 point. ``flow/power_sources.py`` writes the feed points from the final DEF
 into the ``[power]`` table at the end of the sign-off configuration, and
-``make signoff`` fails when the table and the DEF disagree. The base
-revision has 304 feed points on VDD and 273 on VSS, and the reduced revision
-has 288 and 252 by the same rule on its own pins. These counts and the whole
-supply grid of both final DEFs were checked unchanged from release 1.0 in runs
-release-3 and release-4. The static drop in Section 11 rests on these feed points. A chip
-grid of another pitch or offset was not analysed.
+``make signoff`` fails when the table and the DEF disagree. In release 1.3
+the base revision has 259 feed points on VDD and 266 on VSS, and the reduced
+revision 245 and 252 by the same rule on its own pins (releases 1.0 to 1.2:
+304 and 273, 288 and 252 on the larger outline). The static drop in Section
+11 rests on these feed points. A chip grid of another pitch or offset was
+not analysed.
 
 5.4 Layers
 ----------
@@ -537,9 +613,12 @@ The block has eight scan chains, stitched by ``flow/scan_stitch.tcl`` after
 the first global placement. Chain *n* runs from ``scan_in[n]`` to
 ``scan_out[n]``, holds the flops of one clock domain only and has no lockup
 latch. The chains are listed below. The reduced revision is laid out from
-the stitched netlist of the base revision and has the same chains.
+the stitched netlist of the base revision and has the same chains. Release
+1.3 stitched them again in its new placement: the same flops, domains and
+lengths as releases 1.1 and 1.2, in a new order (9,312 of the 9,846 flops in
+the same chain as in release 1.2, 193 at the same place).
 
-.. table:: Scan chains, run release-3
+.. table:: Scan chains, runs release-3 to release-6
 
    =====  ======  ==========  =====
    Chain  Domain  Clock       Flops
@@ -565,7 +644,8 @@ line ``chain N DOMAIN LENGTH`` for each chain, followed by its flops from
 ``scan_in[N]`` to ``scan_out[N]``. The file of the base layout serves both
 revisions, and it is not part of the views. ``make scan-check`` shifts a
 pattern through every chain of the routed netlist (``tests/scan``), and it
-passed on the netlists of both revisions in runs release-3 and release-4.
+passed on the netlists of both revisions in runs release-3, release-4 and
+release-6.
 
 10 SRAM settings
 ================

@@ -317,9 +317,10 @@ can be made a cycle early, off the issue loop.
 
 Utilization is the area of the placed standard cells (fill and decap excluded)
 plus the macros, divided by the core area. Placement starts at 49% with the
-scan-inserted netlist. The ten macros (702.83 x 136.97 um each, 0.963 mm2 in
-all) stand in four rows, placed only as R0 or MX so that their Metal4 supply
-pins run north-south under Metal5 straps.
+scan-inserted netlist and the planned spare cells, which are placed with the
+logic. The ten macros (702.83 x 136.97 um each, 0.963 mm2 in all) stand in
+four rows, placed only as R0 or MX so that their Metal4 supply pins run
+north-south under Metal5 straps.
 
 .. table:: Macro rows
 
@@ -343,6 +344,44 @@ reset entry and the test pins. Halos are 10 um on the pin and back edges and
 No macro, and no north or south pin, lies in the east 6% of the width, so that
 the reduced outline removes that strip without a new floorplan. The east pins
 form one ordered group.
+
+7.1 Outline
+-----------
+
+The core is sized from the area that placement starts with, at a 2:1 aspect
+ratio with the long axis east-west, and the margins are whole sites and rows
+(``flow/outline.tcl``, ``flow/spare_plan.tcl``). Since release 1.3 the
+outline is that of the netlist of releases 1.1 and 1.2 (45,636 synthesized
+cells) with its spare cells:
+
+.. table:: Outline arithmetic, release 1.3
+
+   ==========================================  ==============================================
+   Item                                        Value
+   ==========================================  ==============================================
+   standard cells, scan-inserted, repaired     1,001,017 um2 (51,473 cells)
+   planned spare cells                         99 clusters (13 x 7 tiles + 8) x 170.56 um2
+                                               = 16,885 um2 (1,188 cells)
+   macros                                      10 x 702.83 x 136.97 um = 962,666 um2
+   sum                                         1,980,568 um2
+   core at 49%                                 4,041,976 um2: 2843.23 x 1421.62 um at 2:1
+   core on the site and row grid               5923 sites x 376 rows = 2843.04 x 1421.28 um,
+                                               4,040,756 um2
+   start utilization                           49.01% with the spares, 48.60% without
+   margins                                     10.08 um (21 sites), 11.34 um (3 rows)
+   die                                         2863.20 x 1443.96 um = 4,134,346 um2
+   reduced die (east 6% off)                   2863.20 - 171.79 um, the core edge on a site:
+                                               2691.36 x 1443.96 um = 3,886,216 um2
+   ==========================================  ==============================================
+
+The spare plan gives each core a grid of tiles at most 220 um wide and high
+(13 x 7 in both revisions) and eight clusters more in the densest framer,
+writer and window tiles; layout adds a cluster at each cell that is still
+farther than 150 um from a cluster centre (``runs/spares.rst``). Those few
+are not planned: they add 1,194 um2 (base) and 1,023 um2 (reduced), 0.03
+points. Releases 1.0 to 1.2 kept the outline of release 1.0 (2907.84 x
+1466.64 um, sized at 49% for its 53,666-cell netlist), in which the smaller
+netlist of 1.1 started at 47.1%.
 
 8 Clock tree and power grid
 ===========================

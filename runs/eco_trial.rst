@@ -10,6 +10,8 @@ The ECO stage (``make eco``; the Portofino-SF layout, Section 12) was tried
 once on the released base layout of run release-4 with a change that leaves
 the function equal (run eco-1), and the result was signed off by
 ``signoff/portofino_eco.toml`` (run eco-2: ``SIGNOFF PASS``, 30 checks).
+On the base layout of release 1.3 the same trial was repeated and its
+frozen and equivalence checks passed (run eco-3, Section 4).
 The trial is not released; the stage and its
 configuration are, for the next functional change.
 
@@ -143,7 +145,44 @@ move; the moved loads had slack to spare. The sign-off's own clock figures
 of run eco-2 equal the base's (bunch-clock ``clock_skew_ns`` 0.814 ns,
 ``port_skew_ns`` 0.643 ns).
 
-4 Limits of the trial
+4 Trial on release 1.3 (run eco-3)
+==================================
+
+Release 1.3 gives the base revision a new outline and layout, so the ECO
+configuration was written again by ``flow/eco/eco_config.py`` from the new
+``signoff/portofino.toml`` (new feed points; ``[frozen]`` starts from the
+final base DEF that make builds, named in its comment as release 1.3's),
+and the trial was repeated on the new base layout (run o-2, whose final DEF,
+sha256 ``e20b6da9...``, is the release's):
+
+- ``make eco ECO_SPEF_DIR=...`` with the parasitics of the base sign-off of
+  the same layout (run o-2b), 6 threads, 53 s with the final report and GDS.
+  The trial chose ``u_xbar.group_select[37]`` (8 data loads) and cloned it
+  into ``spare_046_sdfrbpq_1_8``, 52 um away, behind ``spare_046_buf_4_7``;
+  4 loads moved to the clone; 2 spare cells used, 7 nets touched; detailed
+  routing 0 violations, 0 antenna violations. Before the edit the stage read
+  worst setup +0.792 ns and hold +0.082 ns on the sign-off's parasitics
+  (``FLW 958``); the final report of the ECO layout read the same.
+- ``signoff run signoff/portofino_eco.toml --only frozen,equiv`` with its
+  own ``--out``, 92 s::
+
+     PASS  equiv        6 of 6 items passed, 71 s
+     PASS  frozen       4 of 4 items passed, 91 s
+     SIGNOFF PARTIAL portofino_eco (not signed off): 2 passed
+
+  ``frozen``: base_layers, ports, pins and outline 0 changes; cells added,
+  removed, resized and moved 0; nets rerouted 7. ``equiv``: 59 of 59
+  outputs, 9,890 of 9,890 registers' next states, clocks and resets, and
+  3,080 of 3,080 macro inputs proved equal to the synthesized netlist, with
+  ``scan_en`` = 0.
+
+This is a partial run: the whole ECO sign-off of release 1.3 (drc, lvs,
+timing, power and the rest) was not run, and is left to the next functional
+change. The 17 record figures of ``portofino_eco`` in ``signoff.csv`` are
+still those of run eco-2 on release 1.2's layout; the next whole ECO
+sign-off with ``--record`` writes them again.
+
+5 Limits of the trial
 =====================
 
 - The trial moves loads of one register; a functional change must write its

@@ -48,7 +48,8 @@ A cluster holds nine cells and three tie cells:
 The logic counts are those of the synthesized netlist of release 1.1
 (``build/syn/cells.txt``). The and-or-invert of the netlist's control logic
 is mostly ``a22oi`` and ``a21oi``; ``a21oi`` is the smaller and with a tied
-input gives a NAND or NOR of two. A cluster is 171.3 um2.
+input gives a NAND or NOR of two. A cluster is 170.6 um2 (the sum of the
+table; 16,885 um2 for 99 clusters).
 
 1.2 Count and placement
 -----------------------
@@ -122,6 +123,47 @@ are in ``release_1_2.rst``.
   constrained, clocks, sdc; ``--out`` of its own) passed every one of these
   checks with its 86 spare flops on tie nets; its routing check had not
   ended when this was written and is not counted here.
+
+1.5 Release 1.3
+---------------
+
+Release 1.3 lays the same plan over the smaller outline, with two changes
+to the placement of the clusters (``flow/spares.tcl``, ``flow/spare_plan.tcl``):
+
+- The grid's counts are rounded up, ``ceil(width / SPARE_PITCH)`` by
+  ``ceil(height / SPARE_PITCH)``, so that no tile is wider or taller than
+  220 um: 13 x 7 in both revisions (218.7 x 203.0 um base, 205.5 x 203.0 um
+  reduced). Release 1.2 rounded to the nearest count, 12 x 7 in the reduced
+  revision (226 um wide tiles). The outline (``flow/outline.tcl``) and both
+  utilization checks count this plan, 99 clusters, before placement.
+- After the grid and the dense tiles, while a standard cell lies farther
+  than ``SPARE_REACH`` = 150 um from every cluster centre, the farthest one
+  gets a cluster centred on it, at most one for every ten of the plan.
+  Distances are taken from the cluster's centre (half a row's width east of
+  its point and one cell height north), as the final layout shows it; in
+  release 1.2 they were taken from the point, which read up to about 20 um
+  less than the final layout.
+
+.. table:: Spare cells of release 1.3 (layout of run o-2, the release's)
+
+   ========  ========  ======  ==========  ===========  ======================  ==========================
+   Revision  Clusters  Cells   Area (um2)  Far cells    At placement (point)    Final (cluster centre)
+   ========  ========  ======  ==========  ===========  ======================  ==========================
+   base      106       1,272   18,079      7 clusters   at most 149 um, 99%     at most 151 um, 99% within
+                                                        within 138              135 (``clock_trunk_0``)
+   reduced   105       1,260   17,908      6 clusters   at most 144 um, 99%     at most 147 um, 99% within
+                                                        within 133              131 (``clock_trunk_0``)
+   ========  ========  ======  ==========  ===========  ======================  ==========================
+
+The final distances are those of ``make spare-map`` (``flow/spare_map.py``,
+cluster centres on the final DEF). By the same measure the final layouts of
+release 1.2 had their farthest cell 158 um from a cluster in both revisions,
+a port's input buffer at the west edge (``input8223``, ``input5711``); with
+the far-cell clusters the port buffers at the edges lie within 150 um, and
+the farthest cell is the clock's root buffer in the south-west corner, which
+the tree adds after the spares. A first try with the far-cell clusters
+measured from the point (run o-1) left a west port buffer 155 um from its
+nearest cluster centre in the final layout (``input8338``).
 
 2 Flow timing against the sign-off
 ==================================
