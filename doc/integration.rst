@@ -169,9 +169,9 @@ release 1.2.
 
 The pins of both revisions were checked against the pin tables of release
 1.0 by ``make pins-release`` and ``make reduced-pins-release`` in run
-release-4, and Section 11 gives its figures. The reference registers of
-Section 4.3, the clock latency of Section 6.2 and the port slack of Section
-7 are those of run release-4 for both revisions.
+release-4, and Section 11 of that release gave its figures. The reference
+registers, clock latency and port slack of release 1.2 were replaced by
+those of release 1.3 (Sections 4.3, 6.2 and 7).
 
 2.3 Release 1.3
 ---------------
@@ -290,8 +290,11 @@ none. The chip joins the block's supplies in the layout only.
 check refusing an abstract without the pin ``stub_valid``, a fast model
 written at the slow corner and the nominal SPEF given as the slow one. The
 individual checks are listed in the Portofino-SF layout, Section 7.5. On the
-views of run release-4 the check passed for both revisions and refused all
-three faulty copies of each.
+views of run release-6 the check passed for both revisions and refused all
+three faulty copies of each. Since release 1.3 ``portofino.spef`` is the
+final report's extraction with OpenROAD's OpenRCX and the platform's rules,
+the engine and rules of the sign-off (before, the layout tool's own engine
+read 2.6% more capacitance).
 
 4.2 Corners
 -----------
@@ -331,14 +334,14 @@ applied to the block's delay arcs and not to its checks. The clock tree of
 chip with the block's netlist and SPEF. They are written from the routed
 database with all three corners loaded, and each port delay counts from the
 clock pin of one register near the mean clock arrival (``-reference_pin``).
-In the base views of run release-4 (release 1.2) that register is
-``g_lane[0].u_lane.check_row[2]`` for the ``clk`` ports and
-``u_pix_fifo.g_word[6].word[50]`` for the ``bx_clk`` ports. The reduced
+In the base views of run release-6 (release 1.3) that register is
+``u_framer.g_buffer[0].g_place[54].row_stub[0]`` for the ``clk`` ports and
+``u_pix_fifo.g_word[4].word[118]`` for the ``bx_clk`` ports. The reduced
 views name registers of their own layout
-(``u_framer.g_buffer[1].g_place[4].row_stub[6]`` and
-``u_pix_fifo.g_word[5].word[65]``). The names, and the tables of Sections
+(``u_framer.g_buffer[1].g_place[54].row_stub[13]`` and
+``u_pix_fifo.g_word[6].word[14]``). The names, and the tables of Sections
 6.2 and 7, were printed by ``flow/view_tables.py`` (``make view-tables``)
-from the views and the sign-off reports of run release-4. The driving cell is written without a
+from the views and the sign-off reports of run release-6. The driving cell is written without a
 library, so that a session of one corner can read the files.
 
 5 Physical interface
@@ -443,8 +446,9 @@ and for the supply rails, and the supply grid adds Metal5 and TopMetal1. The
 abstract obstructs Metal1 to TopMetal1 over the whole block, so the chip
 reaches each signal pin at the edge on its own layer and crosses the block
 on TopMetal2 only. TopMetal2 belongs to the chip, for its supply straps and
-any routes over the block. The sign-offs of runs release-3 and release-4 report no
-signal wire on TopMetal1 or TopMetal2 in either revision.
+any routes over the block. The sign-offs of runs release-3, release-4 and
+release-6 report no signal wire on TopMetal1 or TopMetal2 in either
+revision.
 
 6 Clocks
 ========
@@ -452,8 +456,8 @@ signal wire on TopMetal1 or TopMetal2 in either revision.
 6.1 Clock entry and tree
 ------------------------
 
-``clk`` enters at x = 19.20 um and ``bx_clk`` at x = 37.44 um, the two
-westmost pins of the south edge, on Metal4. ``flow/clock_tree.tcl`` builds
+``clk`` enters at x = 18.24 um and ``bx_clk`` at x = 34.56 um (release
+1.3), the two westmost pins of the south edge, on Metal4. ``flow/clock_tree.tcl`` builds
 the core clock tree by query of the placed design. A trunk of
 ``sg13g2_buf_16`` at most 400 um apart, on double-width Metal4 and Metal5,
 climbs the west junction to one spine in each canyon. Each spine is a
@@ -468,40 +472,40 @@ over the flops and SRAM clock pins at most 0.6 ns, at every corner. The
 project's clock report measures both on the sign-off's extracted parasitics,
 with the derate and input drive of the constraints, and Section 11 gives the
 results. Both revisions meet both limits at every corner in runs
-release-3 and release-4.
+release-3, release-4 and release-6.
 
 6.2 Latency in the views
 ------------------------
 
-The clock latency that the views of run release-4 (release 1.2) carry is
+The clock latency that the views of run release-6 (release 1.3) carry is
 listed below, in ns, for both revisions. The model arcs are the rise arcs at
 zero input transition, and they grow with the transition as tabulated in the
 models. The port register figures come from the sign-off's clock check.
 
-.. table:: Clock latency of the base revision, run release-4
+.. table:: Clock latency of the base revision, run release-6
 
    ==========================================  ==============  ==============  ==============
    Figure                                      slow            typ             fast
    ==========================================  ==============  ==============  ==============
-   ``clk``, model clock tree path              1.695 to 2.181  1.063 to 1.357  0.721 to 0.906
-   ``bx_clk``, model clock tree path           0.567 to 1.366  0.358 to 0.847  0.242 to 0.569
-   ``clk``, mean arrival at port registers     2.091           1.349           0.937
-   ``bx_clk``, mean arrival at port registers  1.306           0.843           0.583
-   ``clk``, skew over port registers           0.265           0.176           0.122
-   ``bx_clk``, skew over port registers        0.643           0.418           0.290
+   ``clk``, model clock tree path              1.808 to 2.175  1.163 to 1.398  0.808 to 0.974
+   ``bx_clk``, model clock tree path           0.565 to 1.377  0.367 to 0.893  0.259 to 0.623
+   ``clk``, mean arrival at port registers     2.085           1.344           0.933
+   ``bx_clk``, mean arrival at port registers  1.279           0.826           0.571
+   ``clk``, skew over port registers           0.176           0.119           0.081
+   ``bx_clk``, skew over port registers        0.656           0.424           0.292
    ==========================================  ==============  ==============  ==============
 
-.. table:: Clock latency of the reduced revision, run release-4
+.. table:: Clock latency of the reduced revision, run release-6
 
    ==========================================  ==============  ==============  ==============
    Figure                                      slow            typ             fast
    ==========================================  ==============  ==============  ==============
-   ``clk``, model clock tree path              1.734 to 2.195  1.091 to 1.377  0.739 to 0.923
-   ``bx_clk``, model clock tree path           0.561 to 1.374  0.355 to 0.867  0.240 to 0.580
-   ``clk``, mean arrival at port registers     2.072           1.336           0.927
-   ``bx_clk``, mean arrival at port registers  1.320           0.851           0.586
-   ``clk``, skew over port registers           0.171           0.117           0.082
-   ``bx_clk``, skew over port registers        0.671           0.430           0.293
+   ``clk``, model clock tree path              1.819 to 2.190  1.170 to 1.391  0.812 to 0.962
+   ``bx_clk``, model clock tree path           0.599 to 1.413  0.389 to 0.907  0.274 to 0.634
+   ``clk``, mean arrival at port registers     2.071           1.332           0.923
+   ``bx_clk``, mean arrival at port registers  1.299           0.835           0.575
+   ``clk``, skew over port registers           0.130           0.085           0.056
+   ``bx_clk``, skew over port registers        0.640           0.408           0.276
    ==========================================  ==============  ==============  ==============
 
 The model arcs carry neither the derate nor an input driver, and the port
@@ -518,7 +522,7 @@ every output. An input with a maximum delay of 11.0 ns may therefore settle
 at the pin up to 11.0 ns after that arrival. The minimum delay is 0.0 ns at
 every port, and in mode shift every port but the resets takes 10 ns.
 
-The slack left at the ports in run release-4 (release 1.2) is listed below,
+The slack left at the ports in run release-6 (release 1.3) is listed below,
 in ns, for both revisions, read from the sign-off's timing reports of mode
 func. Setup slack is at the slow corner. Hold slack is given at each corner,
 and mode shift gives the same hold figures within 1 ps (read from the same
@@ -526,34 +530,34 @@ run). For an input, hold slack is how much earlier than the clock arrival
 the pin may change. For an output, it is the hold time that the chip's
 receiving path may still ask for beyond its own delay.
 
-.. table:: Port slack of the base revision, run release-4
+.. table:: Port slack of the base revision, run release-6
 
    =====================================================  ========  ==========  =========  ========  =========
    Ports                                                  Budget    Setup slow  Hold slow  Hold typ  Hold fast
    =====================================================  ========  ==========  =========  ========  =========
-   ``pix_data``, ``pix_valid``                            11.0 in   +10.288     +0.952     +0.592    +0.382
-   ``str_data``, ``str_valid``                            11.0 in   +10.613     +0.932     +0.582    +0.374
-   ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``   3.0 in    +1.571      +0.389     +0.213    +0.117
-   ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``  3.0 out   +2.879      +0.782     +0.453    +0.271
-   ``stub_ready``                                         3.4 in    +1.011      +0.426     +0.235    +0.125
-   ``stub_data``, ``stub_valid``                          3.4 out   +2.566      +0.462     +0.256    +0.150
-   ``scan_in``                                            func in   +3.666      +0.371     +0.203    +0.114
-   ``scan_out``                                           func out  +3.557      +0.546     +0.305    +0.175
+   ``pix_data``, ``pix_valid``                            11.0 in   +10.857     +0.935     +0.571    +0.359
+   ``str_data``, ``str_valid``                            11.0 in   +10.630     +0.939     +0.579    +0.366
+   ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``   3.0 in    +1.431      +0.424     +0.228    +0.125
+   ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``  3.0 out   +2.938      +0.710     +0.411    +0.249
+   ``stub_ready``                                         3.4 in    +1.050      +0.442     +0.243    +0.122
+   ``stub_data``, ``stub_valid``                          3.4 out   +2.386      +0.557     +0.316    +0.189
+   ``scan_in``                                            func in   +3.522      +0.320     +0.169    +0.090
+   ``scan_out``                                           func out  +3.602      +0.557     +0.304    +0.169
    =====================================================  ========  ==========  =========  ========  =========
 
-.. table:: Port slack of the reduced revision, run release-4
+.. table:: Port slack of the reduced revision, run release-6
 
    =====================================================  ========  ==========  =========  ========  =========
    Ports                                                  Budget    Setup slow  Hold slow  Hold typ  Hold fast
    =====================================================  ========  ==========  =========  ========  =========
-   ``pix_data``, ``pix_valid``                            11.0 in   +9.942      +0.969     +0.596    +0.379
-   ``str_data``, ``str_valid``                            11.0 in   +9.770      +0.941     +0.584    +0.373
-   ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``   3.0 in    +1.372      +0.485     +0.266    +0.147
-   ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``  3.0 out   +2.945      +0.701     +0.404    +0.240
-   ``stub_ready``                                         3.4 in    +0.896      +0.392     +0.213    +0.102
-   ``stub_data``, ``stub_valid``                          3.4 out   +2.580      +0.591     +0.334    +0.197
-   ``scan_in``                                            func in   +3.765      +0.354     +0.195    +0.105
-   ``scan_out``                                           func out  +3.321      +0.584     +0.333    +0.197
+   ``pix_data``, ``pix_valid``                            11.0 in   +10.566     +0.922     +0.569    +0.357
+   ``str_data``, ``str_valid``                            11.0 in   +10.669     +0.907     +0.561    +0.355
+   ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``   3.0 in    +1.228      +0.519     +0.286    +0.155
+   ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``  3.0 out   +3.240      +0.656     +0.377    +0.226
+   ``stub_ready``                                         3.4 in    +1.032      +0.330     +0.187    +0.100
+   ``stub_data``, ``stub_valid``                          3.4 out   +2.450      +0.540     +0.308    +0.184
+   ``scan_in``                                            func in   +3.679      +0.336     +0.178    +0.085
+   ``scan_out``                                           func out  +3.762      +0.546     +0.310    +0.183
    =====================================================  ========  ==========  =========  ========  =========
 
 The scan ports take a quarter of their chain's clock period in func (1.875 ns
@@ -672,35 +676,39 @@ The chip has no access to the BIST ports.
 11 Measured figures
 ===================
 
-The main figures of each revision in run release-4 (release 1.2; the base
-sign-off in run release-4b on the same build) are listed below. They were
-read from the sign-off report of each revision (``report.json``) and from
-the logs of the project's clock and utilization checks.
+The main figures of each revision in run release-6 (release 1.3) are listed
+below. They were read from the sign-off report of each revision
+(``report.json``) and from the logs of the project's clock and utilization
+checks.
 
 .. table:: Measured figures
 
    ============================  ================================  ================================
    Figure                        Base                              Reduced
    ============================  ================================  ================================
-   sign-off                      SIGNOFF PASS                      SIGNOFF PASS
-   setup slack, func, slow       +0.659 ns                         +0.586 ns
-   setup slack, shift, slow      +2.282 ns                         +2.101 ns
-   hold slack, worst corner      +0.090 ns (fast)                  +0.096 ns (fast)
-   hold into SRAM inputs, fast   +0.096 ns                         +0.096 ns
-   utilization, final            50.20%                            53.38%
-   spare cells                   1,188 in 99 clusters, 16,885 um2  1,104 in 92 clusters, 15,691 um2
-   static drop, VDD / VSS        0.12% / 0.11%                     0.11% / 0.10%
-   insertion delay, slow / fast  2.421 ns / 1.057 ns               2.446 ns / 1.076 ns
-   clock skew, slow / fast       0.504 ns / 0.202 ns               0.503 ns / 0.215 ns
+   sign-off                      SIGNOFF PASS, 29 checks           SIGNOFF PASS, 30 checks
+   die                           2863.20 x 1443.96 um              2691.36 x 1443.96 um
+   setup slack, func, slow       +0.794 ns                         +0.730 ns
+   setup slack, shift, slow      +2.603 ns                         +1.687 ns
+   hold slack, worst corner      +0.082 ns (fast)                  +0.085 ns (fast)
+   hold into SRAM inputs, fast   +0.088 ns                         +0.105 ns
+   utilization, start / final    48.60% (49.01% with the planned   51.05% (51.50%) / 55.16%
+                                 spares) / 51.69%
+   spare cells                   1,272 in 106 clusters, 18,079     1,260 in 105 clusters, 17,908
+                                 um2                               um2
+   static drop, VDD / VSS        0.106% / 0.103%                   0.120% / 0.117%
+   insertion delay, slow / fast  2.341 ns / 1.043 ns               2.356 ns / 1.031 ns
+   clock skew, slow / fast       0.385 ns / 0.174 ns               0.389 ns / 0.158 ns
    project clock check           passed                            passed
-   power, sign-off workload      65.5 mW                           66.1 mW
+   power, sign-off workload      65.7 mW                           66.6 mW
    ============================  ================================  ================================
 
-The worst hold paths at the fast corner now lie on bunch-clock FIFO words
-and scan inputs (+0.090 ns base, +0.096 ns reduced); into the SRAM inputs
-hold is +0.096 ns in both revisions (release 1.1: +0.051 and +0.039). Every
-check of run release-4 passed, the project's clock check and the
-sign-off's own clock checks of the port registers included.
+The worst setup path of both revisions runs from the writer's
+``clear_seq`` to a bank address register; the worst hold paths at the fast
+corner lie inside the writer (base) and from ``scan_in[1]`` to a FIFO
+word's scan input (reduced). Every check of run release-6
+passed, the project's clock check and the sign-off's own clock checks of
+the port registers included.
 
 12 Known limits
 ===============
@@ -730,6 +738,11 @@ The limits below are known and stay open.
    ``tests/mutants/README.rst``.
 8. The spare cells are tied low with open outputs; a change that uses them
    needs the metal-only ECO stage and its sign-off (``flow/README.rst``,
-   Section 12). The trial of that stage was signed off whole (run eco-2,
-   ``runs/eco_trial.rst``), but it is not part of the release, and a
-   functional change must write its own edit script.
+   Section 12). The trial of that stage was signed off whole on release
+   1.2's layout (run eco-2, ``runs/eco_trial.rst``); on release 1.3's it
+   passed the frozen and equivalence checks only (run eco-3). It is not part
+   of the release, and a functional change must write its own edit script
+   and run the whole ECO sign-off.
+9. The chip's routes to the block follow the pin positions of release 1.3,
+   which differ from those of releases 1.0 to 1.2 (Section 2.3); edges and
+   order are unchanged.

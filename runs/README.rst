@@ -61,6 +61,12 @@ stage did not produce the figure.
    eco-2        c906992    ECO trial, sign-off      +0.659    0.000     +0.090  0          0      45,636       1,130,509
    release-5    527a73c    make signoff, base       +0.659    0.000     +0.090  0          0      45,636       1,130,509
    release-5    527a73c    make signoff, reduced    +0.586    0.000     +0.096  0          0      45,636       1,128,256
+   o-1          45cd8f3+   1.3 outline, base        +0.574    0.000     +0.072  0          -      45,636       1,126,684
+   o-2          45cd8f3+   spares by centre, base   +0.794    0.000     +0.082  0          0      45,636       1,125,850
+   o-2          45cd8f3+   spares by centre, red.   +0.730    0.000     +0.085  0          -      45,636       1,131,462
+   eco-3        14ddd30    ECO trial on o-2         +0.792    -         +0.082  0          0      45,636       1,125,850
+   release-6    c8f6739    make signoff, base       +0.794    0.000     +0.082  0          0      45,636       1,125,850
+   release-6    c8f6739    make signoff, reduced    +0.730    0.000     +0.085  0          0      45,636       1,131,462
    ===========  =========  =======================  ========  ========  ======  =========  =====  ===========  ==================
 
 The records below give the reasons.
@@ -83,6 +89,7 @@ The records below give the reasons.
    ``spares.rst``                   spare plan, flow timing against sign-off, 21 runs
    ``release_1_2.rst``              release 1.2: runs, figures, flow against sign-off
    ``eco_trial.rst``                trial of the metal-only ECO stage
+   ``release_1_3.rst``              release 1.3: outline at 49%, pins, flow timing
    ===============================  ==================================================
 
 ``placed.png`` is the placed layout of run place-2 (``routed.png`` showed
@@ -148,3 +155,14 @@ timing reports of the ECO layout, and its area is that of the base, since
 no cell was added. ``routed.png`` and ``routed_reduced.png`` now show the
 final layouts of release-4, and ``spares.png`` its base spare cells.
 
+Runs o-1 and o-2 (``release_1_3.rst``) laid out both revisions in the
+outline of release 1.3; their setup and hold are the sign-off's (o-1:
+``--only timing`` on the base; o-2: the whole base sign-off, run o-2b, and
+``--only timing,frozen`` on the reduced revision, run o-2r), and their area
+the sign-off's or the utilization check's. Run eco-3 is the ECO trial on
+o-2's base; its figures are the stage's own on the sign-off's parasitics,
+its DRC the router's, and its sign-off was partial (frozen and equiv).
+Run release-6 is ``make signoff`` with ``--record`` on commit c8f6739 with
+an empty build folder; its final DEFs equal those of o-2. ``routed.png``,
+``routed_reduced.png`` and ``spares.png`` now show the final layouts of
+o-2, which are release-6's.
