@@ -52,8 +52,39 @@ record.
                            project check of both revisions passed and every bad input was
                            refused, views built and checked; final DEFs byte for byte
                            those of o-2. Record committed in c4d39a0
-   release-6r   c4d39a0    @RELEASE6R@
+   release-6r   c4d39a0    ``signoff run --release`` after the record commit, each with its
+                           own ``--out``: base ``SIGNOFF PASS portofino: 30 passed`` (record
+                           19 of 19, 1,619 s); reduced ``SIGNOFF PASS portofino_reduced: 31
+                           passed`` (record 19 of 19, 1,631 s); the kit's extra DRC rules
+                           are left out for a release of over 10,000 cells (590 rules run,
+                           862 in release-6)
    ===========  =========  ====================================================================
+
+Excerpt of run release-6 (``rel6`` make log, the verdict lines of both
+sign-offs)::
+
+   PASS  slack        39 of 39 items passed, 304 s
+   PASS  lvs          10 of 10 items passed, 978 s
+   PASS  routing      6 of 6 items passed, 1787 s
+   PASS  ir           2 of 2 items passed, 2036 s
+   PASS  drc          3 of 3 items passed, 3185 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS portofino: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  frozen       5 of 5 items passed, 224 s
+   PASS  slack        39 of 39 items passed, 482 s
+   PASS  drc          3 of 3 items passed, 3155 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS portofino_reduced: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``record`` wrote the new figures (not compared, as ``--record`` does); the
+release runs compared them (release-6r).
+
+A commit with ``+`` ran with changes not yet committed. Those of o-2 were
+committed unchanged in 896c36c to 14ddd30 (the final report's mode-func
+figures followed in 81e64e3, which changes no layout), and the final DEFs
+of release-6, built from the committed files, equal o-2's. o-1 differs from
+o-2 only in the far-cell spares, measured from the cluster's point, and in
+the final report.
 
 2 Outline and floorplan
 =======================
@@ -283,7 +314,3 @@ limit of 56%.
   bunch clock's spread; the single-reset sequences start from a known state
   of the other domain; no run checks layer density; mutants 26 and 109
   survive (104 proved equal).
-
-A commit with ``+`` ran with changes not yet committed; they were committed
-unchanged in the commits named, and the final DEFs of release-6, built from
-the committed files, equal those of o-2.
