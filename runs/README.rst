@@ -64,7 +64,7 @@ stage did not produce the figure.
    o-1          45cd8f3+   1.3 outline, base        +0.574    0.000     +0.072  0          -      45,636       1,126,684
    o-2          45cd8f3+   spares by centre, base   +0.794    0.000     +0.082  0          0      45,636       1,125,850
    o-2          45cd8f3+   spares by centre, red.   +0.730    0.000     +0.085  0          -      45,636       1,131,462
-   eco-3        14ddd30    ECO trial on o-2         +0.792    -         +0.082  0          0      45,636       1,125,850
+   eco-3        8dffa6f    ECO trial on o-2         +0.792    -         +0.082  0          0      45,636       1,125,850
    release-6    c8f6739    make signoff, base       +0.794    0.000     +0.082  0          0      45,636       1,125,850
    release-6    c8f6739    make signoff, reduced    +0.730    0.000     +0.085  0          0      45,636       1,131,462
    ===========  =========  =======================  ========  ========  ======  =========  =====  ===========  ==================

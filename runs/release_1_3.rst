@@ -31,10 +31,10 @@ record.
                            with the spare cells, the target is 49% +- 1`` (47.09% without
                            the 18,079 um2 that the plan gives that core), exit 2
    o-2          45cd8f3+   both revisions with the far-cell spares measured from the
-                           cluster's centre, sources committed in 896c36c to 14ddd30: the
+                           cluster's centre, sources committed in 896c36c to 8dffa6f: the
                            layout of the release (final DEFs sha256 ``e20b6da9...`` base,
                            ``07673cdd...`` reduced)
-   o-2b         14ddd30    ``signoff run signoff/portofino.toml -j 8`` on o-2's base, own
+   o-2b         8dffa6f    ``signoff run signoff/portofino.toml -j 8`` on o-2's base, own
                            ``--out``: 3,206 s, ``SIGNOFF FAIL portofino: 29 passed; failed:
                            record`` - every check passed but ``record``, whose core and
                            die area lay 3.1% under release 1.2's record, the change of
@@ -42,7 +42,7 @@ record.
    o-2r         81e64e3    ``signoff run signoff/portofino_reduced.toml --only timing,frozen``
                            on o-2's reduced layout, own ``--out``: every item passed, setup
                            +0.7302 ns, hold +0.0849 ns
-   eco-3        14ddd30    ``make eco`` on o-2's base and ``signoff run
+   eco-3        8dffa6f    ``make eco`` on o-2's base and ``signoff run
                            signoff/portofino_eco.toml --only frozen,equiv``, own ``--out``
                            (``eco_trial.rst``, Section 4)
    release-6    c8f6739    ``make signoff SIGNOFF_ARGS=--record REDUCED_SIGNOFF_ARGS=--record``
@@ -80,7 +80,7 @@ sign-offs)::
 release runs compared them (release-6r).
 
 A commit with ``+`` ran with changes not yet committed. Those of o-2 were
-committed unchanged in 896c36c to 14ddd30 (the final report's mode-func
+committed unchanged in 896c36c to 8dffa6f (the final report's mode-func
 figures followed in 81e64e3, which changes no layout), and the final DEFs
 of release-6, built from the committed files, equal o-2's. o-1 differs from
 o-2 only in the far-cell spares, measured from the cluster's point, and in
