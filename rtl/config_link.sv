@@ -218,8 +218,11 @@ module config_link
     if (read_addr == ADDR_TAG) begin
       read_value = {4'd0, params.tag};
     end
+    // STATUS[1] TRUNC: the cap has dropped a stub since the last rst_n or
+    // CLEAR write. The counter saturates and is cleared only with it, so the
+    // flag is the counter's nonzero test and needs no register of its own.
     if (read_addr == ADDR_STATUS) begin
-      read_value = {7'd0, core_open};
+      read_value = {6'd0, count[TRUNCATED] != 16'd0, core_open};
     end
     for (int n = 0; n < COUNTERS; n++) begin
       if (read_addr == ADDR_COUNT + 6'(2*n)) begin
