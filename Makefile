@@ -15,7 +15,7 @@ export PDK_ROOT FLOW_HOME
 
 .PHONY: all test ci bench mutants model place scan-inserted placed-checks early check-floorplan \
         check-floorplan-bad check-final picture picture-final equiv-placed final clock-check utilization-check \
-        utilization-check-bad power-sources signoff signoff-base path-report pins-release pins-release-placed pins-tables \
+        utilization-check-bad power-sources signoff signoff-1.3 signoff-base path-report pins-release pins-release-placed pins-tables \
         pins-order pins-order-bad \
         pins-release-bad spare-map clean FORCE
 
@@ -43,10 +43,13 @@ build/stamp/%.sha: FORCE
 
 STAMP_synth      := tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc) $(RTL_FILES)
 STAMP_VARS_synth := LANES=$(LANES)
+STAMP_synth_1_3      := tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc) $(START_RTL_FILES)
+STAMP_VARS_synth_1_3 := LANES=$(LANES)
 
-# The layout's inputs are the netlist, the settings and the hook scripts
-# that config.mk names, so a change to a report script reruns no layout.
-STAMP_place := $(SYN_DIR)/portofino.v flow/config.mk constraints/portofino.sdc tools/flow.mk \
+# The layout's inputs are the netlist of release 1.3, the settings and the
+# hook scripts that config.mk names, so a change to a report script reruns
+# no layout. Release 1.4 changes the 1.3 layouts by metal only (eco.mk).
+STAMP_place := $(START_SYN_DIR)/portofino.v flow/config.mk constraints/portofino.sdc tools/flow.mk \
                $(addprefix flow/,outline.tcl scan_swap.tcl floorplan.tcl tracks.tcl pdn.tcl \
                  scan_stitch.tcl clock_tree.tcl post_cts.tcl report_placed.tcl macro_ties.tcl spares.tcl spare_plan.tcl \
                  layer_rc.tcl final_corners.tcl rcx_extract.tcl scale_spef.py sram_hold.tcl \
@@ -55,7 +58,7 @@ STAMP_place := $(SYN_DIR)/portofino.v flow/config.mk constraints/portofino.sdc t
 # A stamp hashes generated inputs, so those are built first. Hashed before
 # they existed, the stamp changed again once they did, and the next make
 # laid the design out a second time.
-build/stamp/place.sha: $(SYN_DIR)/portofino.v
+build/stamp/place.sha: $(START_SYN_DIR)/portofino.v
 
 # ---------------------------------------------------------------------------
 # Layout through placement
@@ -71,7 +74,7 @@ PLACED_DEF   := $(FLOW_RESULTS)/3_place.odb.def
 
 place: $(PLACED_DEF)
 
-$(PLACED_DEF): build/stamp/place.sha $(SYN_DIR)/portofino.v
+$(PLACED_DEF): build/stamp/place.sha $(START_SYN_DIR)/portofino.v
 	rm -rf build/flow/results build/flow/logs build/flow/reports build/flow/objects
 	mkdir -p build/flow
 	$(FLOW) synth > build/flow/flow.log 2>&1
@@ -166,14 +169,24 @@ power-sources: $(FINAL_DEF)
 FINAL_NETLIST := build/flow/final.v
 FINAL_CHECKS  := SCAN_LAYOUT=6_final.odb SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST)
 
-# Both revisions from the same frozen netlist, then the views of both and
-# the tables of doc/integration.rst read from them
+# Release 1.4: both revisions of release 1.3, built from its netlist, are
+# patched by metal only and signed off whole against the netlist of this
+# commit's RTL; then the views of both patched revisions and the tables of
+# doc/integration.rst read from them. signoff-1.3 signs off the starts
+# against the netlist of release 1.3 (its rtl check needs that release's RTL).
 signoff:
+	status=0; \
+	$(MAKE) eco-signoff-base || status=1; \
+	$(MAKE) eco-signoff-reduced || status=1; \
+	$(MAKE) eco-status-bad eco-bad eco-flow-timing-bad || status=1; \
+	$(MAKE) views-check views-check-bad || status=1; \
+	$(MAKE) view-tables view-tables-bad || status=1; \
+	exit $$status
+
+signoff-1.3:
 	status=0; \
 	$(MAKE) signoff-base || status=1; \
 	$(MAKE) reduced-signoff || status=1; \
-	$(MAKE) views-check views-check-bad || status=1; \
-	$(MAKE) view-tables view-tables-bad || status=1; \
 	exit $$status
 
 signoff-base: $(FINAL_DEF)
@@ -298,8 +311,10 @@ build/flow/placed.v: $(PLACED_DEF)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist \
 	  NETLIST_ODB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb NETLIST_OUT=$(CURDIR)/$@
 
-equiv-placed: build/flow/placed.v
-	$(MAKE) equiv EQUIV_NETLIST=build/flow/placed.v EQUIV_STITCHED=1
+# The layout is that of release 1.3, so the RTL is that release's.
+equiv-placed: build/flow/placed.v $(START_SYN_DIR)/portofino.v
+	$(MAKE) equiv EQUIV_NETLIST=build/flow/placed.v EQUIV_STITCHED=1 SYN_DIR=$(START_SYN_DIR) \
+	  RTL_FILES="$(START_RTL_FILES)"
 
 # ---------------------------------------------------------------------------
 # Function
@@ -323,10 +338,10 @@ test: ci
 ci: mutants mutant-proof mutant-proof-bad synth place placed-checks pins-release-placed pins-release-bad \
     pins-order pins-order-bad \
     equiv-placed scan-check scan-check-bad reset-check reset-check-bad reduced-ci \
-    eco-config-check eco-config-bad
+    eco-config-check eco-config-bad eco-ci
 
 clean:
-	rm -rf build/syn build/flow build/reduced build/views build/stamp build/signoff
+	rm -rf build/syn build/syn_1_3 build/flow build/reduced build/eco build/views build/stamp build/signoff
 
 # ---------------------------------------------------------------------------
 # Reduced-outline revision

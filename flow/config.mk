@@ -16,9 +16,11 @@ export WORK_HOME      ?= $(PROJECT_DIR)/build/flow
 # Netlist, constraints and views
 # ----------------------------------------------------------------------------
 
-# The flow's SDC leaves the scan controls free, so that shift paths are
-# repaired too. Placed timing is reported in the functional mode.
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/syn/portofino.v
+# The layout is that of release 1.3, from its netlist; release 1.4 patches
+# it by metal only. The flow's SDC leaves the scan controls free, so that
+# shift paths are repaired too. Placed timing is reported in the functional
+# mode.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/syn_1_3/portofino.v
 export SDC_FILE            ?= $(PROJECT_DIR)/constraints/portofino.sdc
 export FUNC_SDC_FILE        = $(PROJECT_DIR)/constraints/portofino_func.sdc
 

@@ -6,7 +6,7 @@ VIEWS_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 VIEWS_PROJECT := $(abspath $(VIEWS_SCRIPTS)/..)
 
 VIEWS_WORK    ?= build/flow
-VIEWS_RESULTS ?= $(VIEWS_WORK)/results/ihp-sg13g2/portofino/base
+VIEWS_RESULTS ?= $(VIEWS_WORK)/results/ihp-sg13g2/portofino/eco
 VIEWS_DIR     ?= build/views/base
 VIEWS_BAD     ?= $(VIEWS_DIR)_bad
 VIEWS_CORNERS  = slow typ fast
@@ -29,10 +29,11 @@ VIEWS_CHECK    = python3 $(VIEWS_SCRIPTS)/views_check.py --design portofino
 # Both revisions
 # ----------------------------------------------------------------------------
 
-VIEWS_REDUCED = VIEWS_WORK=build/reduced VIEWS_RESULTS=build/reduced/results/ihp-sg13g2/portofino/reduced \
+# The views of release 1.4 are those of the patched layouts (eco.mk).
+VIEWS_REDUCED = VIEWS_WORK=build/reduced VIEWS_RESULTS=build/reduced/results/ihp-sg13g2/portofino/eco \
                 VIEWS_DIR=build/views/reduced
 
-views: final reduced-final
+views: eco-base eco-reduced
 	$(MAKE) views-set
 	$(MAKE) views-set $(VIEWS_REDUCED)
 
@@ -162,10 +163,10 @@ views-check-bad-set: $(VIEWS_FILES)
 VIEW_TABLES = python3 $(VIEWS_SCRIPTS)/view_tables.py
 
 view-tables:
-	$(VIEW_TABLES) --views build/views/base --signoff build/signoff/portofino \
+	$(VIEW_TABLES) --views build/views/base --signoff build/signoff/portofino_eco \
 	  --label "base revision" > build/views/tables_base.rst.part
 	mv build/views/tables_base.rst.part build/views/tables_base.rst
-	$(VIEW_TABLES) --views build/views/reduced --signoff build/signoff/portofino_reduced \
+	$(VIEW_TABLES) --views build/views/reduced --signoff build/signoff/portofino_reduced_eco \
 	  --label "reduced revision" > build/views/tables_reduced.rst.part
 	mv build/views/tables_reduced.rst.part build/views/tables_reduced.rst
 
@@ -178,4 +179,4 @@ view-tables-bad:
 	done
 	rm build/views/tables_bad/portofino_fast.lib
 	grep -v 'clock_tree_path' build/views/base/portofino_fast.lib > build/views/tables_bad/portofino_fast.lib
-	! $(VIEW_TABLES) --views build/views/tables_bad --signoff build/signoff/portofino --label bad > /dev/null
+	! $(VIEW_TABLES) --views build/views/tables_bad --signoff build/signoff/portofino_eco --label bad > /dev/null

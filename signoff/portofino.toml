@@ -10,7 +10,7 @@ design  = "design.json"
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/syn/portofino.v"
+synth = "build/syn_1_3/portofino.v"
 def   = "build/flow/results/ihp-sg13g2/portofino/base/6_final.def"
 gds   = "build/flow/results/ihp-sg13g2/portofino/base/6_final.gds"
 

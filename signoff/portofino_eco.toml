@@ -621,9 +621,9 @@ sources.VSS = [
 # ----------------------------------------------------------------------------
 
 # The released base layout (release 1.3) is the start: the final DEF
-# that make builds from this commit. A metal-only change keeps every
-# cell, fill cell included, in its place (base_layers), and the ports, pins
-# and outline; it may only rewire, spare cells included.
+# that make builds from the netlist of that release. A metal-only change
+# keeps every cell, fill cell included, in its place (base_layers), and the
+# ports, pins and outline; it may only rewire, spare cells included.
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/portofino/base/6_final.def"
 keep   = ["base_layers", "ports", "pins", "outline"]

@@ -28,7 +28,7 @@ reason = "the stub outputs follow the east edge, which moves west by the width o
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/syn/portofino.v"
+synth = "build/syn_1_3/portofino.v"
 def   = "build/reduced/results/ihp-sg13g2/portofino/reduced/6_final.def"
 gds   = "build/reduced/results/ihp-sg13g2/portofino/reduced/6_final.gds"
 

@@ -2,10 +2,10 @@
 # eco.tcl  Metal-only change on the routed layout
 # ============================================================================
 
-# Run by 'make eco' in the flow variant eco. It reads the released final
-# database of the base revision (ECO_START) and the sign-off's extracted
-# parasitics of its slow and fast corners (ECO_SPEF_DIR), makes the edits of
-# ECO_EDITS on spare cells only, and routes the touched nets again:
+# Run by make in the flow variant eco of each revision. It reads the
+# released final database of the revision (ECO_START) and the slow and fast
+# parasitics that its final report extracted (ECO_SPEF_DIR), makes the edits
+# of ECO_EDITS on spare cells only, and routes the touched nets again:
 #
 #   global_route -start_incremental, the edits, odb::dbWire_destroy on every
 #   net whose pins changed, global_route -end_incremental, detailed_route.
@@ -13,7 +13,7 @@
 # No cell is added, removed, moved or resized, so the base layers stay as
 # released; fill cells stay where they are. The result is written as the
 # variant's 6_1_fill.odb with the release's SDC, from which the stock final
-# report and GDS steps run (make eco-finish).
+# report and GDS steps run.
 #
 # The edit script uses the procedures below. Each returns or records what it
 # touched; a spare is taken only if none of its outputs is connected.
@@ -35,14 +35,14 @@ set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 
-# The sign-off's parasitics of the released layout, one file per corner, so
-# that the edit is chosen on the figures that the sign-off gave
+# The released layout's own extraction, one file per corner, which its
+# final report wrote with the sign-off's engine and rules
 foreach corner $::env(CORNERS) {
-  set spef [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
-  if {[llength $spef] != 1} {
-    utl::error FLW 951 "ECO: expected one $corner SPEF in $::env(ECO_SPEF_DIR), found [llength $spef]."
+  set spef $::env(ECO_SPEF_DIR)/6_final_$corner.spef
+  if {![file readable $spef]} {
+    utl::error FLW 951 "ECO: no $corner SPEF $spef."
   }
-  read_spef -corner $corner [lindex $spef 0]
+  read_spef -corner $corner $spef
 }
 
 set block [ord::get_db_block]
@@ -86,7 +86,10 @@ proc eco_spare {master x y} {
   if {$best eq ""} {
     utl::error FLW 952 "ECO: no unused spare $master."
   }
-  set inst [lindex $best 0]
+  return [eco_take [lindex $best 0]]
+}
+
+proc eco_take {inst} {
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -146,6 +149,14 @@ global_connect
 global_route -end_incremental
 utl::info FLW 956 "ECO: [dict size $::eco_cells] spare cells used, [dict size $::eco_nets] nets touched: [lsort [dict keys $::eco_nets]]"
 
+set spares_left 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match *_tie_* [$inst getName]] && [eco_unused $inst]} {
+    incr spares_left
+  }
+}
+utl::info FLW 959 "ECO: $spares_left spare logic cells left unused"
+
 if {[llength [$block getInsts]] != $before_cells} {
   utl::error FLW 957 "ECO: the edits changed the cell count from $before_cells to [llength [$block getInsts]]."
 }
@@ -159,7 +170,7 @@ detailed_route {*}$route_args
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # The stock final report extracts the whole layout again and times it.
-utl::info FLW 958 [format "ECO: worst setup %.3f ns and hold %.3f ns before the edit (sign-off parasitics)" \
+utl::info FLW 958 [format "ECO: worst setup %.3f ns and hold %.3f ns before the edit (the release's extraction)" \
                      $before_setup $before_hold]
 
 file mkdir $::env(RESULTS_DIR)

@@ -1,24 +1,48 @@
 #!/usr/bin/env python3
 # ============================================================================
-# eco_config.py  Sign-off configuration of a metal-only ECO of the base
+# eco_config.py  Sign-off configurations of the metal-only ECO
 # ============================================================================
-"""Write signoff/portofino_eco.toml from signoff/portofino.toml.
+"""Write the ECO sign-off configuration of a revision from its release one.
 
-The ECO configuration is the base revision's, with the layout files of the
-flow variant eco and a [frozen] table that starts from the released final
-layout and keeps its base layers, ports, pins and outline. With --check the
-committed file must equal what would be written (exit 1 if not).
+The ECO configuration is the revision's release configuration with the
+layout files of the flow variant eco, the netlist synthesized from the RTL
+of this commit, and a [frozen] table that starts from the revision's
+released final layout and keeps its base layers, ports, pins and outline.
+With --check the committed file must equal what would be written (exit 1
+if not).
 """
 
 import argparse
 import re
 import sys
 
+REVISIONS = {
+    "base": {
+        "release": "signoff/portofino.toml",
+        "out": "signoff/portofino_eco.toml",
+        "results": "build/flow/results/ihp-sg13g2/portofino",
+        "variant": "base",
+        "title": "Metal-only ECO of the base revision",
+        "name": "base",
+    },
+    "reduced": {
+        "release": "signoff/portofino_reduced.toml",
+        "out": "signoff/portofino_reduced_eco.toml",
+        "results": "build/reduced/results/ihp-sg13g2/portofino",
+        "variant": "reduced",
+        "title": "Metal-only ECO of the reduced-outline revision",
+        "name": "reduced-outline",
+    },
+}
+
+RELEASE_NETLIST = "build/syn_1_3/portofino.v"
+ECO_NETLIST = "build/syn/portofino.v"
+
 HEADER = """\
 # ============================================================================
-# portofino_eco.toml  Metal-only ECO of the base revision
+# {file}  {title}
 # ============================================================================
-# Written by flow/eco/eco_config.py from signoff/portofino.toml; do not edit.
+# Written by flow/eco/eco_config.py from {release}; do not edit.
 """
 
 FROZEN = """
@@ -26,10 +50,10 @@ FROZEN = """
 # Frozen
 # ----------------------------------------------------------------------------
 
-# The released base layout (release {release}) is the start: the final DEF
-# that make builds from this commit. A metal-only change keeps every
-# cell, fill cell included, in its place (base_layers), and the ports, pins
-# and outline; it may only rewire, spare cells included.
+# The released {name} layout (release {version}) is the start: the final DEF
+# that make builds from the netlist of that release. A metal-only change
+# keeps every cell, fill cell included, in its place (base_layers), and the
+# ports, pins and outline; it may only rewire, spare cells included.
 [frozen]
 start  = "{start}"
 keep   = ["base_layers", "ports", "pins", "outline"]
@@ -37,49 +61,86 @@ reason = "a metal-only ECO: only wiring changes, on cells that stand in the rele
 """
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--base", default="signoff/portofino.toml")
-    parser.add_argument("--out", default="signoff/portofino_eco.toml")
-    parser.add_argument("--variant", default="eco")
-    parser.add_argument("--release", default="1.3", help="release of the base layout that is the start")
-    parser.add_argument("--check", action="store_true")
-    args = parser.parse_args()
+def table_span(text, header):
+    """Start and end of a TOML table with its title block of comments."""
+    start = text.find(f"\n{header}\n")
+    if start < 0:
+        return None
+    end = text.find("\n[", start + 1)
+    if end < 0:
+        end = len(text)
+    else:
+        # The next table's title block stays with it
+        lines = text[:end + 1].splitlines(keepends=True)
+        while lines and (lines[-1].startswith("#") or not lines[-1].strip()):
+            lines.pop()
+        end = len("".join(lines))
+    # The ruled title and the comments above the table go with it
+    lines = text[:start + 1].splitlines(keepends=True)
+    while lines and (lines[-1].startswith("#") or not lines[-1].strip()):
+        lines.pop()
+    return len("".join(lines)), end
 
-    with open(args.base) as stream:
+
+def write(revision, version, variant):
+    setting = REVISIONS[revision]
+    with open(setting["release"]) as stream:
         text = stream.read()
 
-    base_dir = "build/flow/results/ihp-sg13g2/portofino/base"
-    eco_dir = f"build/flow/results/ihp-sg13g2/portofino/{args.variant}"
+    release_dir = f"{setting['results']}/{setting['variant']}"
+    eco_dir = f"{setting['results']}/{variant}"
     replaced = 0
     for key in ("def", "gds"):
-        pattern = re.compile(rf'^({key}\s*=\s*)"{re.escape(base_dir)}/6_final\.{key}"$', re.M)
+        pattern = re.compile(rf'^({key}\s*=\s*)"{re.escape(release_dir)}/6_final\.{key}"$', re.M)
         text, count = pattern.subn(rf'\1"{eco_dir}/6_final.{key}"', text)
         replaced += count
-    if replaced != 2:
-        sys.exit(f"eco_config: expected the def and gds of {base_dir} in {args.base}, replaced {replaced}")
-    if "[frozen]" in text:
-        sys.exit(f"eco_config: {args.base} has a [frozen] table already")
+    pattern = re.compile(rf'^(synth\s*=\s*)"{re.escape(RELEASE_NETLIST)}"$', re.M)
+    text, count = pattern.subn(rf'\1"{ECO_NETLIST}"', text)
+    replaced += count
+    if replaced != 3:
+        sys.exit(f"eco_config: expected the synth, def and gds of release {version} in {setting['release']}, "
+                 f"replaced {replaced}")
 
-    # The base file's own title block gives way to the ECO header
+    # The release's own frozen start, if any, is the revision's layout
+    # flow; the ECO starts from its result.
+    span = table_span(text, "[frozen]")
+    if span:
+        text = text[:span[0]] + "\n" + text[span[1]:].lstrip("\n")
+    if "[frozen]" in text:
+        sys.exit(f"eco_config: {setting['release']} has more than one [frozen] table")
+
     lines = text.splitlines(keepends=True)
     while lines and lines[0].startswith("#"):
         lines.pop(0)
-    text = HEADER + "".join(lines).rstrip("\n") + "\n" + FROZEN.format(start=f"{base_dir}/6_final.def",
-                                                                        release=args.release)
+    header = HEADER.format(file=setting["out"].split("/")[-1], title=setting["title"], release=setting["release"])
+    frozen = FROZEN.format(name=setting["name"], version=version, start=f"{release_dir}/6_final.def")
+    return header + "".join(lines).rstrip("\n") + "\n" + frozen
 
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--revision", choices=sorted(REVISIONS), default="base")
+    parser.add_argument("--out", help="default: the revision's committed ECO configuration")
+    parser.add_argument("--variant", default="eco")
+    parser.add_argument("--release", default="1.3", help="release of the layout that is the start")
+    parser.add_argument("--check", action="store_true")
+    args = parser.parse_args()
+
+    out = args.out or REVISIONS[args.revision]["out"]
+    text = write(args.revision, args.release, args.variant)
     if args.check:
         try:
-            with open(args.out) as stream:
+            with open(out) as stream:
                 committed = stream.read()
         except OSError as error:
             sys.exit(f"eco_config: {error}")
         if committed != text:
-            print(f"eco_config: {args.out} differs from what {args.base} gives; run flow/eco/eco_config.py")
+            print(f"eco_config: {out} differs from what {REVISIONS[args.revision]['release']} gives; "
+                  f"run flow/eco/eco_config.py --revision {args.revision}")
             sys.exit(1)
-        print(f"eco_config: {args.out} matches {args.base}")
+        print(f"eco_config: {out} matches {REVISIONS[args.revision]['release']}")
         return
-    with open(args.out, "w") as stream:
+    with open(out, "w") as stream:
         stream.write(text)
 
 
