@@ -1,5 +1,5 @@
 # ===========================================================================
-# sim.mk  Simulator of the scan shift and reset checks
+# sim.mk  Simulator of the scan shift, reset and STATUS checks
 # ===========================================================================
 
 # {files} is the option file that flow/scan_shift writes, {top} the
@@ -11,3 +11,8 @@ SCAN_SIMULATOR ?= poppy sim -f {files} --top {top} --threads 4
 # starts unknown. -nospecify drops the kit's timing checks, which a netlist
 # without delays would fail.
 RESET_SIMULATOR ?= poppy sim -f {files} --top {top} --threads 4 --build-threads 4 -nospecify
+
+# Command of the STATUS check (tests/status/status.mk). It runs as the
+# reset check does, in four states from unknown flops and without timing
+# checks.
+STATUS_SIMULATOR ?= poppy sim -f {files} --top {top} --threads 4 --build-threads 4 -nospecify
