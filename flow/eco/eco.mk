@@ -129,7 +129,7 @@ eco-checks-base: $(ECO_BASE_DEF) $(ECO_BASE_NETLIST)
 	$(MAKE) reset-check $(ECO_BASE_CHECKS) || status=1; \
 	$(MAKE) status-check STATUS_NETLIST=$(ECO_BASE_NETLIST) STATUS_WORK=$(ECO_BASE_WORK)/status || status=1; \
 	$(MAKE) masks-check MASKS_PATCHED=$(ECO_BASE_RESULTS)/6_final.gds MASKS_RELEASE=$(FLOW_RESULTS)/6_final.gds \
-	  MASKS_REPORT=$(ECO_BASE_WORK)/masks.rst || status=1; \
+	  MASKS_WORK=$(ECO_BASE_WORK)/masks || status=1; \
 	$(ECO_BASE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/utilization.tcl RUN_LOG_NAME_STEM=utilization_start \
 	  UTILIZATION_LAYOUT=$(CURDIR)/$(FLOW_RESULTS)/2_floorplan.odb UTILIZATION_STAGE=start || status=1; \
 	$(ECO_BASE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/utilization.tcl RUN_LOG_NAME_STEM=utilization_final \
@@ -150,7 +150,7 @@ eco-checks-reduced: $(ECO_REDUCED_DEF) $(ECO_REDUCED_NETLIST) $(ECO_BASE_DEF)
 	$(MAKE) reset-check $(ECO_REDUCED_CHECKS) || status=1; \
 	$(MAKE) status-check STATUS_NETLIST=$(ECO_REDUCED_NETLIST) STATUS_WORK=$(ECO_REDUCED_WORK)/status || status=1; \
 	$(MAKE) masks-check MASKS_PATCHED=$(ECO_REDUCED_RESULTS)/6_final.gds \
-	  MASKS_RELEASE=$(REDUCED_RESULTS)/6_final.gds MASKS_REPORT=$(ECO_REDUCED_WORK)/masks.rst || status=1; \
+	  MASKS_RELEASE=$(REDUCED_RESULTS)/6_final.gds MASKS_WORK=$(ECO_REDUCED_WORK)/masks || status=1; \
 	$(ECO_REDUCED_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/utilization.tcl RUN_LOG_NAME_STEM=utilization_start \
 	  UTILIZATION_LAYOUT=$(CURDIR)/$(REDUCED_RESULTS)/2_floorplan.odb UTILIZATION_STAGE=report || status=1; \
 	$(ECO_REDUCED_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/utilization.tcl RUN_LOG_NAME_STEM=utilization_final \
@@ -217,9 +217,9 @@ eco-ci: $(ECO_BASE_NETLIST) $(ECO_REDUCED_NETLIST)
 	$(MAKE) status-check STATUS_NETLIST=$(ECO_BASE_NETLIST) STATUS_WORK=$(ECO_BASE_WORK)/status
 	$(MAKE) status-check STATUS_NETLIST=$(ECO_REDUCED_NETLIST) STATUS_WORK=$(ECO_REDUCED_WORK)/status
 	$(MAKE) masks-check MASKS_PATCHED=$(ECO_BASE_RESULTS)/6_final.gds MASKS_RELEASE=$(FLOW_RESULTS)/6_final.gds \
-	  MASKS_REPORT=$(ECO_BASE_WORK)/masks.rst
+	  MASKS_WORK=$(ECO_BASE_WORK)/masks
 	$(MAKE) masks-check MASKS_PATCHED=$(ECO_REDUCED_RESULTS)/6_final.gds MASKS_RELEASE=$(REDUCED_RESULTS)/6_final.gds \
-	  MASKS_REPORT=$(ECO_REDUCED_WORK)/masks.rst
+	  MASKS_WORK=$(ECO_REDUCED_WORK)/masks
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -258,5 +258,5 @@ eco-config-bad:
 	sed 's|^start  = .*|start  = "build/other.def"|' $(ECO_SIGNOFF) > build/eco_bad/portofino_eco.toml
 	! python3 flow/eco/eco_config.py --check --out build/eco_bad/portofino_eco.toml
 
--include flow/eco/masks.mk
--include tests/status/status.mk
+include flow/eco/masks.mk
+include tests/status/status.mk
