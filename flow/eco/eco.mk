@@ -90,9 +90,10 @@ eco-bad: $(FINAL_DEF)
 	grep -q "FLW-0957" build/flow/logs/ihp-sg13g2/portofino/eco_bad/eco.log
 
 # The edit of the ECO trial of release 1.2, which leaves the function equal
+ECO_TRIAL_FLOW = $(FLOW) ECO_TRIAL_REACH=150 ECO_TRIAL_BUFFER=sg13g2_buf_4
+
 eco-trial: $(FINAL_DEF)
-	$(call eco_stage,$(FLOW) ECO_TRIAL_REACH=150 ECO_TRIAL_BUFFER=sg13g2_buf_4,build/flow,$(FLOW_RESULTS),\
-	  flow/eco/trial.tcl,eco_trial)
+	$(call eco_stage,$(ECO_TRIAL_FLOW),build/flow,$(FLOW_RESULTS),flow/eco/trial.tcl,eco_trial)
 
 # ----------------------------------------------------------------------------
 # Sign-off of both patched revisions
