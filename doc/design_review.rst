@@ -112,3 +112,38 @@ change and the run that covers it.
        in both modes.                        fields and the bank read data are           tree report
                                              clock-gated rows.
    ==  ====================================  ==========================================  ==============================
+
+4 Register change of release 1.4
+================================
+
+Release 1.4 adds STATUS bit 1 (TRUNC), which the RTL takes as TRUNCATED != 0
+rather than from a register of its own. The cases below were worked through
+the change. Each is listed with the case, the behaviour that the interface
+and the RTL give it, and the run that covers it.
+
+.. table:: Register change of release 1.4
+
+   ==  ====================================  ==========================================  ==============================
+   No  Case                                  Change                                      Covered by
+   ==  ====================================  ==========================================  ==============================
+   1   A truncation is counted in the cycle  A CLEAR wins over a count of the same       ``cap`` (CLEAR at six offsets
+       of a CLEAR write. A flag that the     cycle, and TRUNC is the counter's nonzero   around the transfer of a
+       count sets ahead of the clear would   test, so both stay at 0.                    truncated header, the first
+       read 1 with TRUNCATED at 0.                                                       offset that leaves 0 being the
+                                                                                         counting cycle)
+   2   TRUNCATED at 0xFFFF takes further     The counter stops at 0xFFFF and never       ``cap`` (cap 0 until TRUNCATED
+       truncations. A counter that wrapped   wraps, so TRUNC stays 1.                    stops at 0xFFFF, then more
+       would read 0 and clear TRUNC.                                                     truncated frames)
+   3   ``bx_rst_n`` alone after a            TRUNC follows the counter, which only       ``cap`` (``bx_rst_n`` and
+       truncation. A flag reset with the     ``rst_n`` and CLEAR clear.                  ``rst_n`` with TRUNC set)
+       core data path would read 0 while
+       TRUNCATED keeps its value.
+   4   STATUS read while truncated frames    The value is taken at the answer's first    ``cap`` (reads during traffic,
+       are sent, or while the block is       byte. Between clears TRUNCATED only         with CLEAR writes among them,
+       closed after a reset.                 grows, so TRUNC agrees with counter reads   and after each reset of the
+                                             before and after it.                        run)
+   5   Writes of 0x00 and 0xFF to STATUS.    They change nothing, and bits [7:2] read    ``cap``
+                                             0.
+   6   First frame over the cap after        TRUNC is 0 after a frame within the cap     ``cap`` (cap 1, one stub, then
+       CLEAR.                                and 1 after the first truncated frame.      two stubs)
+   ==  ====================================  ==========================================  ==============================

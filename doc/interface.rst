@@ -282,7 +282,8 @@ last column.
    0x0C         CAP          rw    stubs per frame                               0x40
    0x0D         WIDTH        rw    [1:0] largest accepted width code             0x03
    0x0E         TAG          r     [3:0] tag of the written parameter set        0x00
-   0x0F         STATUS       r     [0] cluster inputs open                       0x00
+   0x0F         STATUS       r     [1] TRUNC, the cap has dropped a stub,        0x00
+                                   [0] cluster inputs open
    0x10, 0x11   FRAMES       r     frames sent, low and high byte                0
    0x12, 0x13   STUBS        r     stubs sent                                    0
    0x14, 0x15   TRUNCATED    r     stubs dropped by the cap                      0
@@ -292,7 +293,8 @@ last column.
    0x1F         CLEAR        w     any write clears all counters                 -
    ===========  ===========  ====  ============================================  =====
 
-Bits [7:2] of WIDTH read as 0. The counters are 16 bits wide and stop at
+Bits [7:2] of WIDTH and of STATUS read as 0, and writes to TAG and STATUS
+change nothing. The counters are 16 bits wide and stop at
 0xFFFF. Reading a counter's low byte returns it and copies the high byte into a
 holding register, which a read of the high byte returns, so that a counter is
 read whole. The counters change while traffic runs. A register's value is
@@ -336,6 +338,15 @@ clusters of disabled chips and strip clusters wider than the width limit are
 not losses. The counters are kept through a reset by ``bx_rst_n`` alone and
 cleared by ``rst_n``.
 
+STATUS bit 1 (TRUNC) reads 1 once the cap has dropped a stub since the last
+``rst_n`` or write to CLEAR, and 0 otherwise. It is set by every truncation
+that TRUNCATED counts, also when TRUNCATED has stopped at 0xFFFF. A write to
+CLEAR clears it, and a truncation counted in the same cycle as that write
+leaves it at 0, as it leaves the counter. Like the counters, TRUNC is kept
+through a reset by ``bx_rst_n`` alone. It therefore equals TRUNCATED != 0 in
+every cycle. A read of STATUS takes TRUNC when the first byte of the answer is
+transferred, as for every register (Section 6.2).
+
 8 Resets
 ========
 
@@ -356,7 +367,7 @@ listed below.
    matching and framing    reset                         reset, synchronously in clk
    pixel banks             cleared after release         cleared after release
    parameters and TAG      set to reset values           kept
-   counters                cleared                       kept
+   counters, STATUS bit 1  cleared                       kept
    configuration link      reset                         keeps running
    stub port               ``stub_valid`` low            ``stub_valid`` low
    ======================  ============================  ============================
@@ -423,7 +434,27 @@ two requests can meet.
    reset during a FIFO transfer                the crossing is dropped with the FIFO contents
    ``stub_ready`` low                          held word stays until transfer, input discards
    ``rst_n`` and ``bx_rst_n`` together         as ``rst_n``, the counter restarts at 0
+   CLEAR write and a count in one cycle        counter at 0, and TRUNC too for TRUNCATED
    ==========================================  ====================================================
 
 A pixel cluster may be the kept candidate of several strip clusters, and each
 of them gives its own stub.
+
+10 Changes by release
+=====================
+
+The changes at the ports and registers are listed below by release. The
+text of this specification was the same for releases 1.0 to 1.3, which
+differ in their implementation only.
+
+.. table:: Changes by release
+
+   =======  ================================================================
+   Release  Change at the ports and registers
+   =======  ================================================================
+   1.0      first issue
+   1.1      none (area recovery inside the block)
+   1.2      none (spare cells in the layout)
+   1.3      none (smaller outline)
+   1.4      STATUS bit 1, TRUNC (Sections 6.2 and 7)
+   =======  ================================================================

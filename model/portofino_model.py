@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# portofino_model.py  Reference model of crossings, matching and frames
+# portofino_model.py  Reference model of crossings, frames and counters
 # ===========================================================================
 
 import argparse
@@ -23,7 +23,13 @@ REG_CHIP = 0x00
 REG_SEG = 0x08
 REG_CAP = 0x0C
 REG_WIDTH = 0x0D
+REG_STATUS = 0x0F
+REG_COUNTERS = 0x10
+REG_CLEAR = 0x1F
 PARAMETER_REGS = range(0x00, 0x0E)
+
+COUNTERS = ("FRAMES", "STUBS", "TRUNCATED", "DISCARDED", "COLLISIONS", "LOOKUPS")
+COUNTER_LIMIT = 0xFFFF
 
 
 def signed4(value):
@@ -220,6 +226,53 @@ def run(crossings, parameters, restart=False):
 
 
 # ---------------------------------------------------------------------------
+# Counters and STATUS
+# ---------------------------------------------------------------------------
+
+class Counters:
+    """Counters, holding registers and STATUS, advanced one core cycle a call."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.values = dict.fromkeys(COUNTERS, 0)
+        self.held = dict.fromkeys(COUNTERS, 0)
+        self.truncation = False
+        self.open = False
+
+    def bunch_reset(self):
+        self.open = False
+
+    def cycle(self, counts=None, write=None):
+        """One cycle with its counts and the write, if any, that takes effect.
+
+        A write to CLEAR wins over a count of the same cycle.
+        """
+        if write is not None and write[0] == REG_CLEAR:
+            self.values = dict.fromkeys(COUNTERS, 0)
+            self.held = dict.fromkeys(COUNTERS, 0)
+            self.truncation = False
+            return
+        for name, amount in (counts or {}).items():
+            self.values[name] = min(self.values[name] + amount, COUNTER_LIMIT)
+        if (counts or {}).get("TRUNCATED", 0) > 0:
+            self.truncation = True
+
+    def read(self, address):
+        if address == REG_STATUS:
+            return (int(self.truncation) << 1) | int(self.open)
+        offset = address - REG_COUNTERS
+        if not 0 <= offset < 2 * len(COUNTERS):
+            return 0
+        name = COUNTERS[offset // 2]
+        if offset % 2:
+            return self.held[name]
+        self.held[name] = self.values[name] >> 8
+        return self.values[name] & 0xFF
+
+
+# ---------------------------------------------------------------------------
 # Self-test
 # ---------------------------------------------------------------------------
 
@@ -281,6 +334,33 @@ def selftest():
     stubs, _, _ = crossing_stubs(1, pixels, True, strips, True, offset)
     checks.append(("offset -7, bend -7", stubs, [0x29625D]))
 
+    # STATUS bit 1 from rst_n to a saturated TRUNCATED
+    counters = Counters()
+    counters.open = True
+    checks.append(("STATUS after rst_n, block open", counters.read(REG_STATUS), 0x01))
+    counters.cycle({"STUBS": 1})
+    checks.append(("STATUS without a truncation", counters.read(REG_STATUS), 0x01))
+    counters.cycle({"TRUNCATED": 1})
+    checks.append(("STATUS after the first truncation", counters.read(REG_STATUS), 0x03))
+    counters.cycle(write=(REG_STATUS, 0x00))
+    checks.append(("STATUS after a write to STATUS", counters.read(REG_STATUS), 0x03))
+    counters.bunch_reset()
+    checks.append(("STATUS through bx_rst_n", counters.read(REG_STATUS), 0x02))
+    counters.open = True
+    counters.cycle(write=(REG_CLEAR, 0x00))
+    checks.append(("STATUS after CLEAR", counters.read(REG_STATUS), 0x01))
+    counters.cycle({"TRUNCATED": 5}, write=(REG_CLEAR, 0x00))
+    checks.append(("truncation in the cycle of CLEAR",
+                   (counters.read(REG_STATUS), counters.values["TRUNCATED"]), (0x01, 0)))
+    for _ in range(1024):
+        counters.cycle({"TRUNCATED": 64})
+    counters.cycle({"TRUNCATED": 3})
+    checks.append(("truncation at 0xFFFF",
+                   (counters.read(REG_STATUS), counters.read(REG_COUNTERS + 4),
+                    counters.read(REG_COUNTERS + 5)), (0x03, 0xFF, 0xFF)))
+    counters.reset()
+    checks.append(("STATUS after a second rst_n", counters.read(REG_STATUS), 0x00))
+
     failed = 0
     for name, got, expected in checks:
         if got != expected:
@@ -293,7 +373,7 @@ def selftest():
 
 
 def fmt(value):
-    if isinstance(value, list):
+    if isinstance(value, (list, tuple)):
         return "[" + ", ".join(f"{item:#x}" for item in value) + "]"
     return str(value)
 

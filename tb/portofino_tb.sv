@@ -38,6 +38,7 @@ module portofino_tb;
   localparam int DENSE    = 4;
   localparam int EDGE     = 5;
   localparam int COLLIDE  = 6;
+  localparam int PAIRED   = 7;
 
   // ---------------------------------------------------------------------------
   // Ports and design
@@ -440,6 +441,8 @@ module portofino_tb;
   int          frames_checked   = 0;
   int          frames_cut       = 0;
   int          stubs_checked    = 0;
+  real         truncating_time  = -1.0;
+  real         clear_time       = -1.0;
 
   function automatic void add_uncovered();
     regs_t regs;
@@ -682,6 +685,7 @@ module portofino_tb;
     logic is_header;
     is_header = (word[44:34] == 11'h7FF);
     golden_word(word);
+    if (is_header && word[17:10] != 0) truncating_time = $realtime;
 
     // a bunch reset cuts the frame once the core has seen it
     if (bx_cut_pending && is_header && word[0]) begin
@@ -729,6 +733,7 @@ module portofino_tb;
       push_params($realtime + clk_period);
     end else if (address == REG_CLEAR) begin
       clear_tally();
+      clear_time = $realtime;
     end
   endfunction
 
@@ -869,9 +874,12 @@ module portofino_tb;
   int   ready_percent     = 100;
   int   out_ready_percent = 100;
   logic ready_quiet       = 1'b0;
+  logic hold_truncating   = 1'b0;
 
   always @(negedge clk) begin : ready_driver
     if (ready_quiet) stub_ready = 1'b0;
+    else if (hold_truncating && stub_valid && stub_data[44:34] == 11'h7FF && stub_data[17:10] != 0)
+      stub_ready = 1'b0;
     else stub_ready = (ready_percent >= 100) || (random_range(0, 99) < ready_percent);
     cfg_out_ready = (out_ready_percent >= 100) || (random_range(0, 99) < out_ready_percent);
   end
@@ -1058,6 +1066,7 @@ module portofino_tb;
       EDGE:     begin random_crossing(random_range(0, 8), random_range(0, 8), random_range(0, 8), kind);
                       push_crossing(); push_empty(2); end
       COLLIDE:  begin random_crossing(random_range(2, 6), random_range(3, 8), 3, kind); push_crossing(); end
+      PAIRED:   begin random_crossing(6, 6, 6, kind); push_crossing(); end
       default:  push_empty(1);
     endcase
   endfunction
@@ -1218,6 +1227,61 @@ module portofino_tb;
     check_range("LOOKUPS", value, seen.lookups_low, seen.lookups_high);
   endtask
 
+  // STATUS, then TRUNCATED, with the stub port held still so that no
+  // truncation is counted between the reads
+  real status_time = 0.0;
+
+  task automatic read_status(output logic [7:0] status, output int truncated);
+    logic       quiet;
+    logic [7:0] low;
+    logic [7:0] high;
+    quiet       = ready_quiet;
+    ready_quiet = 1'b1;
+    repeat (3) @(negedge clk);
+    cfg_read(REG_STATUS, status);
+    status_time = snapshot_time;
+    cfg_read(REG_TRUNCATED, low);
+    cfg_read(REG_TRUNCATED + 6'd1, high);
+    ready_quiet = quiet;
+    truncated   = {high, low};
+    if (status[7:2] != 0) fail($sformatf("STATUS reads %02h, bits 7:2 not 0", status));
+    if (status[1] !== (truncated != 0))
+      fail($sformatf("STATUS reads %02h with TRUNCATED at %0d", status, truncated));
+  endtask
+
+  task automatic expect_truncation(logic expected, string what);
+    logic [7:0] status;
+    int         truncated;
+    read_status(status, truncated);
+    if (status[1] !== expected)
+      fail($sformatf("STATUS bit 1 %s reads %b, expected %b (TRUNCATED %0d)", what, status[1], expected,
+                     truncated));
+  endtask
+
+  task automatic read_truncated(output int value);
+    logic [7:0] low;
+    logic [7:0] high;
+    cfg_read(REG_TRUNCATED, low);
+    cfg_read(REG_TRUNCATED + 6'd1, high);
+    value = {high, low};
+  endtask
+
+  // While frames flow, TRUNCATED only grows between clears, so STATUS bit 1
+  // must agree with a counter read before it and one after it
+  task automatic status_in_traffic();
+    logic [7:0] status;
+    int         earlier;
+    int         later;
+    read_truncated(earlier);
+    cfg_read(REG_STATUS, status);
+    read_truncated(later);
+    if (status[7:2] != 0) fail($sformatf("STATUS reads %02h during traffic, bits 7:2 not 0", status));
+    if (earlier != 0 && !status[1])
+      fail($sformatf("STATUS bit 1 reads 0 during traffic after TRUNCATED read %0d", earlier));
+    if (status[1] && later == 0) fail("STATUS bit 1 reads 1 during traffic, TRUNCATED 0 after it");
+    if (later < earlier) fail($sformatf("TRUNCATED fell from %0d to %0d without a clear", earlier, later));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
@@ -1333,7 +1397,7 @@ module portofino_tb;
       if (status[0] && snapshot_time < earliest)
         fail($sformatf("STATUS open at %0.1f ns, before the bank clear could end at %0.1f ns", snapshot_time,
                        earliest));
-      if (status[7:1] != 0) fail($sformatf("STATUS reads %02h", status));
+      if (status[7:2] != 0) fail($sformatf("STATUS reads %02h", status));
       if (!status[0]) repeat (16) @(negedge clk);
       polls++;
     end while (!status[0] && polls < 100);
@@ -1896,6 +1960,180 @@ module portofino_tb;
     end
     settle(4);
     check_counters();
+    run_truncation_flag();
+  endtask
+
+  // one crossing that starts a frame, with a stub for each of the first strips
+  function automatic void stub_crossing(int stubs);
+    int strips[3]  = '{300, 700, 1100};
+    int columns[3] = '{150, 350, 549};
+    int halves[3]  = '{0, 1, 0};
+    new_crossing();
+    build.align = 1'b1;
+    for (int k = 0; k < stubs; k++) begin
+      put_strip(k, strips[k], k, 0);
+      put_pixel(k, columns[k], halves[k], 4 + 2 * k);
+    end
+    push_crossing();
+  endfunction
+
+  // CLEAR with the stub port held still and no cluster in flight
+  task automatic clear_counters();
+    ready_quiet = 1'b1;
+    repeat (3) @(negedge clk);
+    cfg_write(REG_CLEAR, 8'h00);
+    repeat (2) @(negedge clk);
+    ready_quiet = 1'b0;
+  endtask
+
+  // A header with three truncated stubs waits at the stub port, leaves at a
+  // known edge, and the CLEAR data byte is taken offset edges after it.
+  task automatic clear_trial(int offset, output int truncated, output logic flag);
+    logic [7:0] status;
+    int         waited;
+    truncated = 0;
+    flag      = 1'b0;
+    drain();
+    hold_truncating = 1'b1;
+    stub_crossing(3);
+    push_empty(12);
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!(stub_valid && stub_data[44:34] == 11'h7FF && stub_data[17:10] != 0) && waited < 2000);
+    if (waited >= 2000) begin
+      fail("no truncated frame reached the stub port");
+      hold_truncating = 1'b0;
+      return;
+    end
+    cfg_send({2'b01, REG_CLEAR});
+    clear_time = -1.0;
+
+    // header at the third rising edge from here, data byte at offset from it
+    fork
+      begin
+        repeat (2) @(negedge clk);
+        @(posedge clk);
+        hold_truncating = 1'b0;
+      end
+      begin
+        repeat (3 + offset) @(negedge clk);
+        cfg_in_data  = 8'h00;
+        cfg_in_valid = 1'b1;
+        @(negedge clk);
+        cfg_in_valid = 1'b0;
+      end
+    join
+    settle(1);
+    if (clear_time < 0.0) fail($sformatf("CLEAR data byte at offset %0d not taken", offset));
+    else if (clear_time - truncating_time > (offset + 0.5) * clk_period ||
+             clear_time - truncating_time < (offset - 0.5) * clk_period)
+      fail($sformatf("CLEAR taken %0.1f ns after the truncated header, expected %0d cycles", clear_time -
+                     truncating_time, offset));
+    read_status(status, truncated);
+    flag = status[1];
+  endtask
+
+  // STATUS bit 1 after the cap frames: writes, CLEAR, resets, saturation
+  task automatic run_truncation_flag();
+    int     offsets[6] = '{-2, -1, 0, 1, 2, 3};
+    int     counted[6];
+    logic   flags[6];
+    int     first_zero;
+    int     value;
+    tally_t seen;
+
+    // set by the cap frames, writes to STATUS change nothing
+    expect_truncation(1'b1, "after the cap frames");
+    cfg_write(REG_STATUS, 8'h00);
+    expect_truncation(1'b1, "after a write of 00 to STATUS");
+    clear_counters();
+    expect_truncation(1'b0, "after CLEAR");
+    cfg_write(REG_STATUS, 8'hFF);
+    expect_truncation(1'b0, "after a write of FF to STATUS");
+
+    // set by the first truncated frame
+    cfg_write(REG_CAP, 8'd1);
+    settle(1);
+    stub_crossing(1);
+    push_empty(15);
+    settle(1);
+    expect_truncation(1'b0, "after a frame within the cap");
+    stub_crossing(2);
+    push_empty(15);
+    settle(1);
+    expect_truncation(1'b1, "after the first truncated frame");
+    check_counters();
+
+    // kept through bx_rst_n alone
+    reset_now(1'b0);
+    wait_open();
+    expect_truncation(1'b1, "after bx_rst_n");
+    check_counters();
+
+    // CLEAR before, in and after the cycle that counts a truncation
+    cfg_write(REG_CAP, 8'd0);
+    settle(1);
+    foreach (offsets[i]) clear_trial(offsets[i], counted[i], flags[i]);
+    first_zero = -99;
+    foreach (offsets[i]) begin
+      if (counted[i] == 0 && first_zero == -99) first_zero = i;
+      if (counted[i] != 0 && first_zero != -99)
+        fail($sformatf("CLEAR %0d cycles after a truncated header left TRUNCATED at %0d, an earlier one left 0",
+                       offsets[i], counted[i]));
+    end
+    if (first_zero == -99 || first_zero == 0) begin
+      fail("CLEAR offsets did not span the cycle in which a truncation is counted");
+    end else begin
+      if (flags[first_zero] !== 1'b0 || flags[first_zero - 1] !== 1'b1)
+        fail($sformatf("STATUS bit 1 reads %b and %b around the counting cycle", flags[first_zero - 1],
+                       flags[first_zero]));
+      $display("truncation counted %0d cycles after its header; CLEAR in that cycle left STATUS bit 1 at %b",
+               offsets[first_zero], flags[first_zero]);
+    end
+
+    // set again after CLEAR
+    stub_crossing(3);
+    push_empty(15);
+    settle(1);
+    expect_truncation(1'b1, "set again after CLEAR");
+
+    // reads while truncated frames flow, with CLEAR writes among them
+    fork
+      feed(160, PAIRED);
+      begin
+        for (int r = 0; r < 6; r++) begin
+          repeat (20) @(negedge bx_clk);
+          if (r % 2 == 0) cfg_write(REG_CLEAR, 8'h00);
+          status_in_traffic();
+        end
+      end
+    join
+    settle(2);
+    clear_counters();
+    expect_truncation(1'b0, "after CLEAR at the end of traffic");
+
+    // TRUNCATED stopped at 0xFFFF. Every dropped stub takes a lookup, so the
+    // lanes' rate makes this about 11,000 crossings.
+    value = 0;
+    for (int round = 0; round < 48 && value < 65535; round++) begin
+      feed(256, PAIRED);
+      read_counter(REG_TRUNCATED, value, seen);
+      check_range("TRUNCATED", value, seen.truncated_low, seen.truncated_high);
+    end
+    if (value < 65535) fail($sformatf("TRUNCATED reached only %0d", value));
+    feed(16, PAIRED);
+    settle(2);
+    expect_truncation(1'b1, "with TRUNCATED stopped at 0xFFFF");
+    check_counters();
+
+    // cleared by rst_n alone
+    reset_now(1'b1);
+    wait_open();
+    expect_truncation(1'b0, "after rst_n");
+    settle(1);
+    check_counters();
   endtask
 
   // column of a random group in the given bank, or outside it when avoid is set
@@ -2063,7 +2301,7 @@ module portofino_tb;
     clear_tally();
     start_clocks();
 
-    watchdog_ns = (test_name == "workload") ? 90000.0 : 70000.0;
+    watchdog_ns = (test_name == "workload") ? 90000.0 : (test_name == "cap") ? 400000.0 : 70000.0;
     fork
       begin
         #(watchdog_ns);
