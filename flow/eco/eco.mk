@@ -101,14 +101,14 @@ eco-trial: $(FINAL_DEF)
 
 eco-signoff: eco-signoff-base eco-signoff-reduced
 
-eco-signoff-base: $(ECO_BASE_DEF) $(ECO_BASE_NETLIST)
+eco-signoff-base: $(ECO_BASE_DEF) $(ECO_BASE_NETLIST) $(SYN_DIR)/portofino.v
 	status=0; \
 	python3 flow/power_sources.py $(ECO_BASE_DEF) --check $(ECO_SIGNOFF) || status=1; \
 	$(SIGNOFF) run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-checks-base || status=1; \
 	exit $$status
 
-eco-signoff-reduced: $(ECO_REDUCED_DEF) $(ECO_REDUCED_NETLIST)
+eco-signoff-reduced: $(ECO_REDUCED_DEF) $(ECO_REDUCED_NETLIST) $(SYN_DIR)/portofino.v
 	status=0; \
 	python3 flow/power_sources.py $(ECO_REDUCED_DEF) --check $(ECO_REDUCED_SIGNOFF) || status=1; \
 	$(SIGNOFF) run $(ECO_REDUCED_SIGNOFF) -j $(SIGNOFF_JOBS) $(ECO_REDUCED_SIGNOFF_ARGS) || status=1; \
