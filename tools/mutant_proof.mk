@@ -10,3 +10,6 @@ MUTANT_BUDGET  ?= 600
 
 mutant_prover = MUTANT_THREADS=$(MUTANT_THREADS) MUTANT_BUDGET=$(MUTANT_BUDGET) \
                 tools/mutant_equiv.sh $(1) $(2) '$(3)' '$(4)'
+
+# $(1) option file, $(2) testbench, $(3) seed. The simulator exits 1 on $error.
+mutant_simulator = poppy sim -f $(1) --top $(2) --seed $(3) --threads 4
