@@ -335,7 +335,7 @@ model:
 
 test: ci
 
-ci: mutants mutant-proof mutant-proof-bad synth place placed-checks pins-release-placed pins-release-bad \
+ci: mutants mutant-proof mutant-proof-bad mutant-26-check mutant-26-check-bad mutant-109-proof mutant-109-proof-bad synth place placed-checks pins-release-placed pins-release-bad \
     pins-order pins-order-bad \
     equiv-placed scan-check scan-check-bad reset-check reset-check-bad reduced-ci \
     eco-config-check eco-config-bad eco-ci
