@@ -207,6 +207,14 @@ eco-paths:
 	done; \
 	exit $$status
 
+# Pictures of both patches (runs/eco_patch*.png)
+eco-pictures: $(ECO_BASE_DEF) $(ECO_REDUCED_DEF)
+	mkdir -p $(ECO_BASE_WORK) $(ECO_REDUCED_WORK)
+	python3 flow/eco/patch_map.py $(ECO_BASE_DEF) $(ECO_BASE_WORK)/patch.svg
+	convert $(ECO_BASE_WORK)/patch.svg -colors 64 $(ECO_BASE_WORK)/patch.png
+	python3 flow/eco/patch_map.py $(ECO_REDUCED_DEF) $(ECO_REDUCED_WORK)/patch.svg
+	convert $(ECO_REDUCED_WORK)/patch.svg -colors 64 $(ECO_REDUCED_WORK)/patch.png
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
