@@ -84,7 +84,7 @@ $(ECO_REDUCED_NETLIST): $(ECO_REDUCED_DEF)
 # change (FLW 957), and write no database.
 eco-bad: $(FINAL_DEF)
 	rm -rf build/flow/results/ihp-sg13g2/portofino/eco_bad
-	! $(call eco_stage,$(FLOW),build/flow,$(FLOW_RESULTS),tests/cases/eco_add_cell.tcl,eco_bad) \
+	! ( $(call eco_stage,$(FLOW),build/flow,$(FLOW_RESULTS),tests/cases/eco_add_cell.tcl,eco_bad) ) \
 	  > build/flow/eco_bad.log 2>&1
 	test ! -e build/flow/results/ihp-sg13g2/portofino/eco_bad/6_1_fill.odb
 	grep -q "FLW-0957" build/flow/logs/ihp-sg13g2/portofino/eco_bad/eco.log
