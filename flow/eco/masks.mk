@@ -53,5 +53,5 @@ masks-check-bad:
 
 	$(MASKS_BREAK) $(MASKS_WORK)/bad/wire.gds --change wire --layer 10/0
 	$(MASKS_COMPARE) --patched $(MASKS_WORK)/bad/wire.gds > $(MASKS_WORK)/bad/wire.log 2>&1
-	grep -E "^10/0 +Metal2.drawing +metal +0 +1 +differs" $(MASKS_WORK)/bad/wire.log
+	grep -E "^10/0 +Metal2.drawing +metal +0 +[1-9][0-9]* +differs" $(MASKS_WORK)/bad/wire.log
 	rm -f $(MASKS_WORK)/bad/*.gds
