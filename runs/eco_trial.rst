@@ -13,7 +13,10 @@ the function equal (run eco-1), and the result was signed off by
 On the base layout of release 1.3 the same trial was repeated and its
 frozen and equivalence checks passed (run eco-3, Section 4).
 The trial is not released; the stage and its
-configuration are, for the next functional change.
+configuration are. Release 1.4 used them for its functional change, on both
+revisions (``release_1_4.rst``); the trial's edit script stays available as
+``make eco-trial``, and the stage now reads the release layout's own
+extraction instead of the sign-off's parasitics.
 
 1 Start
 =======
