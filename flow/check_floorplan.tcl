@@ -52,7 +52,11 @@ set settings [list \
 # The reduced revision has already lost the strip, so nothing is held back
 # at the east. Its outline is fixed, so the start utilization is only
 # reported here. The pin check compares the outline with the base.
+# A variant of a revision (the ECO's) names its revision in CHECK_REVISION.
 set revision [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "base"}]
+if {[info exists ::env(CHECK_REVISION)]} {
+  set revision $::env(CHECK_REVISION)
+}
 if {$revision eq "reduced"} {
   set east_strip  0.0
   set core_aspect 1.88

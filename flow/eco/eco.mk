@@ -136,7 +136,7 @@ eco-checks-base: $(ECO_BASE_DEF) $(ECO_BASE_NETLIST)
 	$(ECO_BASE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/utilization.tcl RUN_LOG_NAME_STEM=utilization_final \
 	  UTILIZATION_LAYOUT=$(CURDIR)/$(ECO_BASE_RESULTS)/6_final.odb UTILIZATION_STAGE=final || status=1; \
 	$(ECO_BASE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
-	  CHECK_DEF=$(CURDIR)/$(ECO_BASE_DEF) || status=1; \
+	  CHECK_DEF=$(CURDIR)/$(ECO_BASE_DEF) CHECK_REVISION=base || status=1; \
 	$(PINS_TABLE_CHECK) $(PINS_RELEASE_BASE) $(ECO_BASE_DEF) || status=1; \
 	python3 flow/check_pins.py --order $(PINS_ORDER_BASE) $(ECO_BASE_DEF) || status=1; \
 	$(MAKE) eco-clock-check-base || status=1; \
@@ -157,7 +157,7 @@ eco-checks-reduced: $(ECO_REDUCED_DEF) $(ECO_REDUCED_NETLIST) $(ECO_BASE_DEF)
 	$(ECO_REDUCED_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/utilization.tcl RUN_LOG_NAME_STEM=utilization_final \
 	  UTILIZATION_LAYOUT=$(CURDIR)/$(ECO_REDUCED_RESULTS)/6_final.odb UTILIZATION_STAGE=final || status=1; \
 	$(ECO_REDUCED_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
-	  CHECK_DEF=$(CURDIR)/$(ECO_REDUCED_DEF) || status=1; \
+	  CHECK_DEF=$(CURDIR)/$(ECO_REDUCED_DEF) CHECK_REVISION=reduced || status=1; \
 	$(PINS_TABLE_CHECK) $(PINS_RELEASE_REDUCED) $(ECO_REDUCED_DEF) || status=1; \
 	python3 flow/check_pins.py $(ECO_BASE_DEF) $(ECO_REDUCED_DEF) || status=1; \
 	$(MAKE) eco-clock-check-reduced || status=1; \
