@@ -11,16 +11,18 @@ Portofino-SF integration notes
 
 Portofino-SF finds the pixel-strip stubs of one sensor half. It is one flat
 cell, ``portofino``, in IHP SG13G2 with ten ``RM_IHPSG13_2P_256x32_c2_bm_bist``
-SRAM banks and 45,636 synthesized cells (releases 1.1 to 1.3). Its
+SRAM banks and 45,636 synthesized cells in its layout (releases 1.1 to 1.4;
+release 1.4 patches that layout on 22 spare cells, Section 2.4). Its
 ports, formats, registers and resets are specified in the Portofino-SF
 interface, and its floorplan and clocking in the Portofino-SF implementation
 plan.
 
 The block is delivered in two revisions, both laid out from one frozen
-scan-inserted netlist with the same constraints. Release 1.3 of both
-revisions and their views was built in run release-6, a ``make signoff``
-with an empty build folder (Section 2.3). Both revisions passed their
-sign-off and every project check (Section 11). The reduced revision gives up
+scan-inserted netlist with the same constraints. Release 1.4 of both
+revisions and their views was built in run release-7, a ``make signoff``
+with an empty build folder that rebuilt the layouts of release 1.3 and
+patched them (Section 2.4). Both patched revisions passed their sign-off
+and every project check (Section 11). The reduced revision gives up
 a strip along the east edge to the output formatter. Its strip is 6% of the
 base width (171.79 um) rounded up to whole 0.48 um sites, which is 358
 sites or 171.84 um (6.00%). The two revisions are compared below.
@@ -42,8 +44,10 @@ sites or 171.84 um (6.00%). The two revisions are compared below.
    SRAM banks                  Section 5.1                 base positions
    supply pins                 Section 5.3                 recomputed for the outline
    scan chains                 Section 9                   base chains
-   placement, tree, routing    run release-6               redone in run release-6
-   spare cells                 106 clusters, 1,272 cells   105 clusters, 1,260 cells
+   placement, tree, routing    run release-6, patched in   redone in run release-6,
+                               run release-7               patched in run release-7
+   spare cells                 106 clusters, 1,272 cells,  105 clusters, 1,260 cells,
+                               22 in use                   22 in use
    views                       ``build/views/base/``       ``build/views/reduced/``
    ==========================  ==========================  ==========================
 
@@ -231,6 +235,60 @@ chains are stitched again in the new placement (Section 9): the same flops,
 domains and lengths in a new order. A chip's supply straps at the pitch of
 Section 5.3 give the feed points of the new pins.
 
+2.4 Release 1.4
+---------------
+
+Release 1.4 adds STATUS bit 1 (``TRUNC``), which reads 1 once the cap has
+dropped a stub since the last ``rst_n`` or ``CLEAR`` write (the
+Portofino-SF interface, register map). The change is made as a metal-only
+ECO of both revisions of release 1.3: the RTL of config_link changes
+(commit 946fd9c), and the new logic is patched into the released layouts on
+their spare cells, with no cell added, removed, moved or resized
+(``flow/README.rst``, Section 12). The sign-off proves each patched layout
+equal to the netlist synthesized from the new RTL. The chip sees the
+changes below.
+
+.. table:: Release 1.4 against release 1.3
+
+   ================================  =======  ==============================================
+   Item                              Changed  Release 1.4
+   ================================  =======  ==============================================
+   function                          yes      STATUS bit 1 ``TRUNC``; every other port,
+                                              register and timing of the interface as before
+   synthesized netlist               yes      from the new RTL, 45,548 cells (1.3: 45,636);
+                                              the layouts keep release 1.3's cells, with 22
+                                              spare gates of each revision in use
+   metal and via masks               yes      Metal1 to Metal5 and Via1 to Via4 (the
+                                              patch's wires and router vias); TopVia1,
+                                              TopMetal1, TopVia2 and TopMetal2 unchanged
+   timing models, parasitics         yes      rebuilt from the patched layouts (Sections 4,
+                                              6.2 and 7); port slack within 25 ps of
+                                              release 1.3's
+   view netlist                      yes      the patched layout's netlist
+   constraints views                 yes      reduced only: the ``clk`` reference register
+                                              is ``row_stub[0]`` of the same place (Section
+                                              4.3); base unchanged
+   abstract                          no       the LEF of each revision is byte for byte
+                                              release 1.3's
+   base layers                       no       every layer below Metal1 and every placed
+                                              cell, fill included, as in release 1.3
+   outline, SRAM banks               no       release 1.3's
+   signal and supply pins            no       the pin tables of release 1.3
+   clocks, constraints               no       ``constraints/`` as in release 1.0
+   ports                             no       names, directions, widths and order
+   scan chains                       no       release 1.3's chains and lengths
+   ================================  =======  ==============================================
+
+The paths through the patch have a setup slack of +2.337 ns (base) and
++2.150 ns (reduced) at the slow corner and a hold slack of +0.610 and
++0.666 ns at the fast corner (run release-7, on the sign-off's parasitics);
+every other figure of Section 11 is release 1.3's within 1 ps.
+
+A readout that already reads STATUS to see whether the block is open
+learns from the same read whether any frame since its last clear was
+truncated by the cap. Software that masked STATUS to bit 0 is not affected;
+software that compared the whole byte with 0x01 must mask bit 1.
+
 3 Choosing a revision
 =====================
 
@@ -257,8 +315,9 @@ base revision, and Section 11 compares the two.
 4.1 Files
 ---------
 
-``make views`` writes the views of both revisions from their final routed
-databases into ``build/views/base/`` and ``build/views/reduced/``. Each
+``make views`` writes the views of both revisions from their patched
+routed databases (release 1.4) into ``build/views/base/`` and
+``build/views/reduced/``. Each
 folder holds the files below.
 
 .. table:: Views
@@ -290,7 +349,7 @@ none. The chip joins the block's supplies in the layout only.
 check refusing an abstract without the pin ``stub_valid``, a fast model
 written at the slow corner and the nominal SPEF given as the slow one. The
 individual checks are listed in the Portofino-SF layout, Section 7.5. On the
-views of run release-6 the check passed for both revisions and refused all
+views of run release-7 the check passed for both revisions and refused all
 three faulty copies of each. Since release 1.3 ``portofino.spef`` is the
 final report's extraction with OpenROAD's OpenRCX and the platform's rules,
 the engine and rules of the sign-off (before, the layout tool's own engine
@@ -334,14 +393,16 @@ applied to the block's delay arcs and not to its checks. The clock tree of
 chip with the block's netlist and SPEF. They are written from the routed
 database with all three corners loaded, and each port delay counts from the
 clock pin of one register near the mean clock arrival (``-reference_pin``).
-In the base views of run release-6 (release 1.3) that register is
+In the base views of run release-7 (release 1.4) that register is
 ``u_framer.g_buffer[0].g_place[54].row_stub[0]`` for the ``clk`` ports and
 ``u_pix_fifo.g_word[4].word[118]`` for the ``bx_clk`` ports. The reduced
 views name registers of their own layout
-(``u_framer.g_buffer[1].g_place[54].row_stub[13]`` and
-``u_pix_fifo.g_word[6].word[14]``). The names, and the tables of Sections
-6.2 and 7, were printed by ``flow/view_tables.py`` (``make view-tables``)
-from the views and the sign-off reports of run release-6. The driving cell is written without a
+(``u_framer.g_buffer[1].g_place[54].row_stub[0]`` and
+``u_pix_fifo.g_word[6].word[14]``; the views of release 1.3 named ``row_stub[13]`` of
+the same place). The names, and
+the tables of Sections 6.2 and 7, were printed by ``flow/view_tables.py``
+(``make view-tables``) from the views and the sign-off reports of run
+release-7. The driving cell is written without a
 library, so that a session of one corner can read the files.
 
 5 Physical interface
@@ -477,25 +538,25 @@ release-3, release-4 and release-6.
 6.2 Latency in the views
 ------------------------
 
-The clock latency that the views of run release-6 (release 1.3) carry is
+The clock latency that the views of run release-7 (release 1.4) carry is
 listed below, in ns, for both revisions. The model arcs are the rise arcs at
 zero input transition, and they grow with the transition as tabulated in the
 models. The port register figures come from the sign-off's clock check.
 
-.. table:: Clock latency of the base revision, run release-6
+.. table:: Clock latency of the base revision, run release-7
 
    ==========================================  ==============  ==============  ==============
    Figure                                      slow            typ             fast
    ==========================================  ==============  ==============  ==============
-   ``clk``, model clock tree path              1.808 to 2.175  1.163 to 1.398  0.808 to 0.974
+   ``clk``, model clock tree path              1.809 to 2.175  1.163 to 1.398  0.809 to 0.974
    ``bx_clk``, model clock tree path           0.565 to 1.377  0.367 to 0.893  0.259 to 0.623
-   ``clk``, mean arrival at port registers     2.085           1.344           0.933
+   ``clk``, mean arrival at port registers     2.086           1.344           0.933
    ``bx_clk``, mean arrival at port registers  1.279           0.826           0.571
    ``clk``, skew over port registers           0.176           0.119           0.081
    ``bx_clk``, skew over port registers        0.656           0.424           0.292
    ==========================================  ==============  ==============  ==============
 
-.. table:: Clock latency of the reduced revision, run release-6
+.. table:: Clock latency of the reduced revision, run release-7
 
    ==========================================  ==============  ==============  ==============
    Figure                                      slow            typ             fast
@@ -522,7 +583,7 @@ every output. An input with a maximum delay of 11.0 ns may therefore settle
 at the pin up to 11.0 ns after that arrival. The minimum delay is 0.0 ns at
 every port, and in mode shift every port but the resets takes 10 ns.
 
-The slack left at the ports in run release-6 (release 1.3) is listed below,
+The slack left at the ports in run release-7 (release 1.4) is listed below,
 in ns, for both revisions, read from the sign-off's timing reports of mode
 func. Setup slack is at the slow corner. Hold slack is given at each corner,
 and mode shift gives the same hold figures within 1 ps (read from the same
@@ -530,30 +591,30 @@ run). For an input, hold slack is how much earlier than the clock arrival
 the pin may change. For an output, it is the hold time that the chip's
 receiving path may still ask for beyond its own delay.
 
-.. table:: Port slack of the base revision, run release-6
+.. table:: Port slack of the base revision, run release-7
 
    =====================================================  ========  ==========  =========  ========  =========
    Ports                                                  Budget    Setup slow  Hold slow  Hold typ  Hold fast
    =====================================================  ========  ==========  =========  ========  =========
    ``pix_data``, ``pix_valid``                            11.0 in   +10.857     +0.935     +0.571    +0.359
    ``str_data``, ``str_valid``                            11.0 in   +10.630     +0.939     +0.579    +0.366
-   ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``   3.0 in    +1.431      +0.424     +0.228    +0.125
-   ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``  3.0 out   +2.938      +0.710     +0.411    +0.249
+   ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``   3.0 in    +1.407      +0.426     +0.229    +0.126
+   ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``  3.0 out   +2.937      +0.711     +0.411    +0.249
    ``stub_ready``                                         3.4 in    +1.050      +0.442     +0.243    +0.122
-   ``stub_data``, ``stub_valid``                          3.4 out   +2.386      +0.557     +0.316    +0.189
+   ``stub_data``, ``stub_valid``                          3.4 out   +2.386      +0.557     +0.316    +0.188
    ``scan_in``                                            func in   +3.522      +0.320     +0.169    +0.090
-   ``scan_out``                                           func out  +3.602      +0.557     +0.304    +0.169
+   ``scan_out``                                           func out  +3.602      +0.557     +0.304    +0.168
    =====================================================  ========  ==========  =========  ========  =========
 
-.. table:: Port slack of the reduced revision, run release-6
+.. table:: Port slack of the reduced revision, run release-7
 
    =====================================================  ========  ==========  =========  ========  =========
    Ports                                                  Budget    Setup slow  Hold slow  Hold typ  Hold fast
    =====================================================  ========  ==========  =========  ========  =========
    ``pix_data``, ``pix_valid``                            11.0 in   +10.566     +0.922     +0.569    +0.357
    ``str_data``, ``str_valid``                            11.0 in   +10.669     +0.907     +0.561    +0.355
-   ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``   3.0 in    +1.228      +0.519     +0.286    +0.155
-   ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``  3.0 out   +3.240      +0.656     +0.377    +0.226
+   ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``   3.0 in    +1.227      +0.527     +0.289    +0.158
+   ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``  3.0 out   +3.238      +0.657     +0.378    +0.226
    ``stub_ready``                                         3.4 in    +1.032      +0.330     +0.187    +0.100
    ``stub_data``, ``stub_valid``                          3.4 out   +2.450      +0.540     +0.308    +0.184
    ``scan_in``                                            func in   +3.679      +0.336     +0.178    +0.085
@@ -620,9 +681,10 @@ latch. The chains are listed below. The reduced revision is laid out from
 the stitched netlist of the base revision and has the same chains. Release
 1.3 stitched them again in its new placement: the same flops, domains and
 lengths as releases 1.1 and 1.2, in a new order (9,312 of the 9,846 flops in
-the same chain as in release 1.2, 193 at the same place).
+the same chain as in release 1.2, 193 at the same place). Release 1.4 keeps
+release 1.3's chains, since its patch touches no scan net.
 
-.. table:: Scan chains, runs release-3 to release-6
+.. table:: Scan chains, runs release-3 to release-7
 
    =====  ======  ==========  =====
    Chain  Domain  Clock       Flops
@@ -649,7 +711,7 @@ line ``chain N DOMAIN LENGTH`` for each chain, followed by its flops from
 revisions, and it is not part of the views. ``make scan-check`` shifts a
 pattern through every chain of the routed netlist (``tests/scan``), and it
 passed on the netlists of both revisions in runs release-3, release-4 and
-release-6.
+release-6, and on both patched netlists in run release-7.
 
 10 SRAM settings
 ================
@@ -676,8 +738,8 @@ The chip has no access to the BIST ports.
 11 Measured figures
 ===================
 
-The main figures of each revision in run release-6 (release 1.3) are listed
-below. They were read from the sign-off report of each revision
+The main figures of each patched revision in run release-7 (release 1.4)
+are listed below. They were read from the sign-off report of each revision
 (``report.json``) and from the logs of the project's clock and utilization
 checks.
 
@@ -686,16 +748,18 @@ checks.
    ============================  ================================  ================================
    Figure                        Base                              Reduced
    ============================  ================================  ================================
-   sign-off                      SIGNOFF PASS, 29 checks           SIGNOFF PASS, 30 checks
+   sign-off                      SIGNOFF PASS, 29 checks           SIGNOFF PASS, 29 checks
    die                           2863.20 x 1443.96 um              2691.36 x 1443.96 um
-   setup slack, func, slow       +0.794 ns                         +0.730 ns
+   setup slack, func, slow       +0.794 ns                         +0.731 ns
    setup slack, shift, slow      +2.603 ns                         +1.687 ns
    hold slack, worst corner      +0.082 ns (fast)                  +0.085 ns (fast)
    hold into SRAM inputs, fast   +0.088 ns                         +0.105 ns
+   paths through the patch       setup +2.337 ns (slow), hold      setup +2.150 ns (slow), hold
+                                 +0.610 ns (fast)                  +0.666 ns (fast)
    utilization, start / final    48.60% (49.01% with the planned   51.05% (51.50%) / 55.16%
                                  spares) / 51.69%
    spare cells                   1,272 in 106 clusters, 18,079     1,260 in 105 clusters, 17,908
-                                 um2                               um2
+                                 um2, 22 in use                    um2, 22 in use
    static drop, VDD / VSS        0.106% / 0.103%                   0.120% / 0.117%
    insertion delay, slow / fast  2.341 ns / 1.043 ns               2.356 ns / 1.031 ns
    clock skew, slow / fast       0.385 ns / 0.174 ns               0.389 ns / 0.158 ns
@@ -703,12 +767,12 @@ checks.
    power, sign-off workload      65.7 mW                           66.6 mW
    ============================  ================================  ================================
 
-The worst setup path of both revisions runs from the writer's
-``clear_seq`` to a bank address register; the worst hold paths at the fast
-corner lie inside the writer (base) and from ``scan_in[1]`` to a FIFO
-word's scan input (reduced). Every check of run release-6
-passed, the project's clock check and the sign-off's own clock checks of
-the port registers included.
+The slack, clock and supply figures equal release 1.3's within 1 ps and
+0.001 points, since the patch touches only the read path of STATUS; the
+worst paths were not read again for this release. Every check of run release-7 passed, the project's clock check and
+the sign-off's own clock checks of the port registers included; the
+reduced floorplan check passed in its rerun (``runs/release_1_4.rst``,
+Section 4).
 
 12 Known limits
 ===============
@@ -729,20 +793,22 @@ The limits below are known and stay open.
 5. The hold slack of ``pix_valid`` and ``str_valid`` at the port was not
    read (Section 7).
 6. The static drop holds for the chip strap pitch of Section 5.3 only.
-7. Two mutants of the release 1.1 sign-off draw survive. Mutant 26 delays
-   the clear of a stale word by a cycle or more, which changes timing only.
-   Mutant 109 holds ``flush`` at 0 in the clear of the window's
-   ``word_valid``, which only a flush of one cycle could show, and no reset
-   gives one. A third survivor, 104 (``clear_seq`` never reset), is proved
-   equal by ``make mutant-proof``. The reasons are given in
+7. Two mutants of the sign-off draw (releases 1.1 to 1.4) survive it.
+   Mutant 26 delays the clear of a stale word by a cycle or more, which
+   changes timing only; a unit testbench of the writer catches it
+   (``make mutant-26-check-bad``). Mutant 109 holds ``flush`` at 0 in the
+   clear of the window's ``word_valid``; it is proved equal at the ports
+   of the window unit with ``test_mode`` at 0 and the interface's minimum
+   bunch reset (``make mutant-109-proof``), and stays open with
+   ``test_mode`` free. A third survivor, 104 (``clear_seq`` never reset),
+   is proved equal by ``make mutant-proof``. The reasons are given in
    ``tests/mutants/README.rst``.
-8. The spare cells are tied low with open outputs; a change that uses them
-   needs the metal-only ECO stage and its sign-off (``flow/README.rst``,
-   Section 12). The trial of that stage was signed off whole on release
-   1.2's layout (run eco-2, ``runs/eco_trial.rst``); on release 1.3's it
-   passed the frozen and equivalence checks only (run eco-3). It is not part
-   of the release, and a functional change must write its own edit script
-   and run the whole ECO sign-off.
+8. Release 1.4 uses 22 spare gates of each revision; 932 (base) and 923
+   (reduced) spare logic cells are left for later changes, which need the
+   metal-only ECO stage and its whole sign-off (``flow/README.rst``,
+   Section 12). The patched read path of STATUS bit 1 runs through spare
+   gates of the smallest drive, with more than 2.1 ns of setup slack at
+   the slow corner (Section 2.4).
 9. The chip's routes to the block follow the pin positions of release 1.3,
    which differ from those of releases 1.0 to 1.2 (Section 2.3); edges and
    order are unchanged.

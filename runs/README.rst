@@ -67,6 +67,10 @@ stage did not produce the figure.
    eco-3        8dffa6f    ECO trial on o-2         +0.792    -         +0.082  0          0      45,636       1,125,850
    release-6    c8f6739    make signoff, base       +0.794    0.000     +0.082  0          0      45,636       1,125,850
    release-6    c8f6739    make signoff, reduced    +0.730    0.000     +0.085  0          0      45,636       1,131,462
+   eco-4b       30e9a5d+   ECO 1.4, base, sign-off  +0.794    0.000     +0.082  0          0      45,538       1,125,850
+   eco-4r       30e9a5d+   ECO 1.4, reduced, part   +0.731    0.000     +0.085  0          0      45,538       -
+   release-7    e3ac5b7    make signoff, ECO base   +0.794    0.000     +0.082  0          0      45,538       1,125,850
+   release-7    e3ac5b7    make signoff, ECO red.   +0.731    0.000     +0.085  0          0      45,538       1,131,462
    ===========  =========  =======================  ========  ========  ======  =========  =====  ===========  ==================
 
 The records below give the reasons.
@@ -90,6 +94,7 @@ The records below give the reasons.
    ``release_1_2.rst``              release 1.2: runs, figures, flow against sign-off
    ``eco_trial.rst``                trial of the metal-only ECO stage
    ``release_1_3.rst``              release 1.3: outline at 49%, pins, flow timing
+   ``release_1_4.rst``              release 1.4: STATUS bit 1 by metal-only ECO
    ===============================  ==================================================
 
 ``placed.png`` is the placed layout of run place-2 (``routed.png`` showed
@@ -166,3 +171,16 @@ Run release-6 is ``make signoff`` with ``--record`` on commit c8f6739 with
 an empty build folder; its final DEFs equal those of o-2. ``routed.png``,
 ``routed_reduced.png`` and ``spares.png`` now show the final layouts of
 o-2, which are release-6's.
+
+Runs eco-4b, eco-4r and release-7 (``release_1_4.rst``) patched the layouts
+of release 1.3 for release 1.4; their cell count is the sign-off's count of
+the netlist of the new RTL (the layout keeps release 1.3's cells), and
+their area the sign-off's. Run eco-4r was a partial sign-off (frozen,
+equiv, routing, antenna, slack, electrical, structure). Run release-7 is
+``make signoff`` with ``--record`` on commit e3ac5b7 in a clean clone with
+an empty build folder; its start DEFs equal those of release-6 and its
+patched base DEF that of eco-4b. Its make exited 2 on two faults of the
+project's check scripts; run release-7c ran the mended checks on its build
+(``release_1_4.rst``, Section 4), and run release-7r ``signoff run
+--release`` on both configurations (31 checks passed on each).
+``eco_patch.png`` and ``eco_patch_reduced.png`` show its patches.
