@@ -255,7 +255,7 @@ changes below.
    ================================  =======  ==============================================
    function                          yes      STATUS bit 1 ``TRUNC``; every other port,
                                               register and timing of the interface as before
-   synthesized netlist               yes      from the new RTL, 45,548 cells (1.3: 45,636);
+   synthesized netlist               yes      from the new RTL, 45,538 cells (1.3: 45,636);
                                               the layouts keep release 1.3's cells, with 22
                                               spare gates of each revision in use
    metal and via masks               yes      Metal1 to Metal5 and Via1 to Via4 (the
