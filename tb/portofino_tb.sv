@@ -14,6 +14,11 @@ module portofino_tb;
   localparam real RESET_LENGTH = 50.0;
   localparam int  CLEAR_CYCLES = 256;
 
+  // The workload offers six strip clusters a crossing and must sustain this
+  // share of them, whatever the two clock periods of the run are
+  localparam int  WORKLOAD_STRIPS = 6;
+  localparam real RATE_SHARE      = 0.998;
+
   localparam logic [5:0] REG_CHIP0      = 6'h00;
   localparam logic [5:0] REG_SEG        = 6'h08;
   localparam logic [5:0] REG_CAP        = 6'h0C;
@@ -1060,7 +1065,7 @@ module portofino_tb;
     case (kind)
       EMPTY:    push_empty(1);
       MODERATE: begin random_crossing(4, 4, 3, kind); push_crossing(); end
-      WORKLOAD: begin random_crossing(6, 6, 5, kind); push_crossing(); end
+      WORKLOAD: begin random_crossing(WORKLOAD_STRIPS, 6, 5, kind); push_crossing(); end
       BURST:    begin random_crossing(8, 8, 6, kind); push_crossing(); end
       DENSE:    begin random_crossing(8, 8, 8, kind); push_crossing(); end
       EDGE:     begin random_crossing(random_range(0, 8), random_range(0, 8), random_range(0, 8), kind);
@@ -1432,10 +1437,11 @@ module portofino_tb;
   // Raise test_mode only once the block has closed, because it opens every
   // clock gate and would overwrite words still held in the FIFOs and framer.
   // It falls after the synchronizer has released as well, to avoid a glitch.
+  // The core closes through its synchronizer, so the wait is in core cycles.
   task automatic test_mode_through_reset(logic core);
     if (core) wait (!rst_n);
     else wait (!bx_rst_n);
-    #30.0;
+    #(4.0 * clk_period);
     test_mode = 1'b1;
     if (core) begin
       wait (rst_n);
@@ -1528,8 +1534,13 @@ module portofino_tb;
     int         last_lookups;
     real        first_time;
     real        last_time;
+    int         first_edge_index;
+    int         last_edge_index;
     tally_t     seen;
     real        rate;
+    real        bunch_period;
+    real        arrival;
+    real        required;
     const int   total = 2100;
 
     start_up();
@@ -1540,21 +1551,34 @@ module portofino_tb;
       begin
         wait_crossings_fed(150);
         read_counter(REG_LOOKUPS, first_lookups, seen);
-        first_time = snapshot_time;
+        first_time       = snapshot_time;
+        first_edge_index = crossings.size() - 1;
         check_holding(REG_LOOKUPS, 400);
         wait_crossings_fed(total - 20);
         read_counter(REG_LOOKUPS, last_lookups, seen);
-        last_time = snapshot_time;
+        last_time       = snapshot_time;
+        last_edge_index = crossings.size() - 1;
       end
     join
     settle(6);
     check_counters();
     rate = real'(last_lookups - first_lookups) * clk_period / (last_time - first_time);
+
+    // the bunch period is measured from the edges of bx_clk between the two
+    // reads, the core period is +period_ns
+    bunch_period = (crossings[last_edge_index].time_ns - crossings[first_edge_index].time_ns) /
+                   real'(last_edge_index - first_edge_index);
+    arrival      = real'(WORKLOAD_STRIPS) * clk_period / bunch_period;
+    required     = RATE_SHARE * arrival;
     $display("FIGURE lookups_per_cycle %0.3f", rate);
     $display("FIGURE dropped %0d", dropped_high);
     $display("FIGURE steady_start_ns %0.0f", first_time);
     $display("FIGURE steady_end_ns %0.0f", last_time);
-    if (rate < 1.8) fail($sformatf("sustained rate %0.3f lookups per cycle is below 1.8", rate));
+    $display("arrival %0.4f lookups per cycle (%0d strip clusters per %0.3f ns crossing, clk %0.3f ns), required %0.4f",
+             arrival, WORKLOAD_STRIPS, bunch_period, clk_period, required);
+    if (rate < required)
+      fail($sformatf("sustained rate %0.3f lookups per cycle is below %0.4f, %0.1f%% of the arrival rate %0.4f",
+                     rate, required, 100.0 * RATE_SHARE, arrival));
     if (dropped_high != 0) fail($sformatf("%0d clusters or stubs dropped in the workload", dropped_high));
   endtask
 
@@ -1807,10 +1831,11 @@ module portofino_tb;
 
         // third pulse with bx_clk stopped, so the bunch side cannot report its flush
         repeat (60) @(negedge bx_clk);
+        // STATUS still 0 after 400 core cycles, well past the 256 of the bank clear
         bx_hold = 1'b1;
         #(2.0 * BX_PERIOD);
         reset_now(1'b1);
-        #3000.0;
+        #(400.0 * clk_period);
         expect_register(REG_STATUS, 8'h00, "STATUS with bx_clk stopped");
         bx_hold = 1'b0;
         wait_open();
@@ -1990,19 +2015,17 @@ module portofino_tb;
   // known edge, and the CLEAR data byte is taken offset edges after it.
   task automatic clear_trial(int offset, output int truncated, output logic flag);
     logic [7:0] status;
-    int         waited;
+    real        give_up;
     truncated = 0;
     flag      = 1'b0;
     drain();
     hold_truncating = 1'b1;
     stub_crossing(3);
     push_empty(12);
-    waited = 0;
-    do begin
-      @(negedge clk);
-      waited++;
-    end while (!(stub_valid && stub_data[44:34] == 11'h7FF && stub_data[17:10] != 0) && waited < 2000);
-    if (waited >= 2000) begin
+    give_up = $realtime + 600.0 * BX_PERIOD;
+    do @(negedge clk);
+    while (!(stub_valid && stub_data[44:34] == 11'h7FF && stub_data[17:10] != 0) && $realtime < give_up);
+    if ($realtime >= give_up) begin
       fail("no truncated frame reached the stub port");
       hold_truncating = 1'b0;
       return;
