@@ -96,6 +96,14 @@ core cycles. Random traffic of up to eight clusters a crossing never fills
 them. There is no ready signal on the cluster buses. Discarded crossings are
 counted (Section 7).
 
+The block sustains six strip and six pixel clusters every crossing, with
+nothing discarded or dropped while the stub port is ready. The requirement is
+stated per bunch crossing, so it holds at any core clock period: each
+crossing's six strip clusters are looked up before the crossings behind them
+fill the FIFOs. In core cycles it is 6 x *T* / 24.95 lookups a cycle for a
+core period of *T* ns: at the 133 MHz core clock (7.5 ns) 1.804, the 1.8
+lookups per cycle of the requirement, and 1.503 at 6.25 ns.
+
 3.3 Pixel slots
 ---------------
 
@@ -445,7 +453,8 @@ of them gives its own stub.
 
 The changes at the ports and registers are listed below by release. The
 text of this specification was the same for releases 1.0 to 1.3, which
-differ in their implementation only.
+differ in their implementation only. Release 1.4.1 states the throughput
+per bunch crossing (Section 3.2) and changes nothing at the ports.
 
 .. table:: Changes by release
 
@@ -457,4 +466,5 @@ differ in their implementation only.
    1.2      none (spare cells in the layout)
    1.3      none (smaller outline)
    1.4      STATUS bit 1, TRUNC (Sections 6.2 and 7)
+   1.4.1    none (throughput stated per bunch crossing, Section 3.2)
    =======  ================================================================

@@ -23,8 +23,13 @@ The block is one level, ``portofino``, implemented flat in IHP SG13G2 with ten
 ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros. The parameter ``LANES`` (2 or 3)
 sets the number of match lanes.
 
-A crossing lasts 24.95 ns, or 3.327 core cycles. At six strip clusters per
-crossing the block must complete 6 / 3.327 = 1.804 lookups per core cycle.
+The block must sustain six strip and six pixel clusters every bunch
+crossing with nothing dropped (interface, Section 3.2). A crossing lasts
+24.95 ns, or 3.327 core cycles at 7.5 ns, so at the 133 MHz core clock the
+block must complete 6 / 3.327 = 1.804 lookups per core cycle, the 1.8 of the
+requirement; at a core period of *T* ns it is 6 x *T* / 24.95 (1.503 at
+6.25 ns). The workload run of the testbench requires 99.8% of this rate, taken
+from the two clock periods of the run.
 
 2 Clocks, resets and modes
 ==========================
