@@ -26,6 +26,7 @@ include flow/scan.mk
 include tests/reset/reset.mk
 include flow/views.mk
 include tests/mutants/mutants.mk
+include tests/period/period.mk
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -172,10 +173,12 @@ FINAL_CHECKS  := SCAN_LAYOUT=6_final.odb SCAN_NETLIST=$(FINAL_NETLIST) RESET_NET
 # Release 1.4: both revisions of release 1.3, built from its netlist, are
 # patched by metal only and signed off whole against the netlist of this
 # commit's RTL; then the views of both patched revisions and the tables of
-# doc/integration.rst read from them. signoff-1.3 signs off the starts
+# doc/integration.rst read from them. The bench also runs at a core period
+# of 6.25 ns and on a copy that falls behind (tests/period). signoff-1.3 signs off the starts
 # against the netlist of release 1.3 (its rtl check needs that release's RTL).
 signoff:
 	status=0; \
+	$(MAKE) bench-period bench-period-bad || status=1; \
 	$(MAKE) eco-signoff-base || status=1; \
 	$(MAKE) eco-signoff-reduced || status=1; \
 	$(MAKE) eco-status-bad eco-bad eco-flow-timing-bad || status=1; \
@@ -335,7 +338,7 @@ model:
 
 test: ci
 
-ci: mutants mutant-proof mutant-proof-bad mutant-26-check mutant-26-check-bad mutant-109-proof mutant-109-proof-bad synth place placed-checks pins-release-placed pins-release-bad \
+ci: mutants bench-period bench-period-bad mutant-proof mutant-proof-bad mutant-26-check mutant-26-check-bad mutant-109-proof mutant-109-proof-bad synth place placed-checks pins-release-placed pins-release-bad \
     pins-order pins-order-bad \
     equiv-placed scan-check scan-check-bad reset-check reset-check-bad reduced-ci \
     eco-config-check eco-config-bad eco-ci
