@@ -34,7 +34,7 @@ bench-period:
 	grep -q '^PASS  bench ' $(PERIOD_WORK)/clk_6p25.log
 	grep -h '^arrival ' $(PERIOD_OUT)/period_clk_6p25/bench/run.test=workload.log
 
-# With lanes two and three never issued the block falls behind at either
+# With its second lane never issued the block falls behind at either
 # period: the workload must fail (exit 1) on its rate and on its losses.
 bench-period-bad:
 	mkdir -p $(PERIOD_WORK)
