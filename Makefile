@@ -181,7 +181,7 @@ signoff:
 	$(MAKE) bench-period bench-period-bad || status=1; \
 	$(MAKE) eco-signoff-base || status=1; \
 	$(MAKE) eco-signoff-reduced || status=1; \
-	$(MAKE) eco-status-bad eco-bad eco-flow-timing-bad || status=1; \
+	$(MAKE) eco-status-bad eco-bad eco-flow-timing-bad eco-power-sources-bad || status=1; \
 	$(MAKE) views-check views-check-bad || status=1; \
 	$(MAKE) view-tables view-tables-bad || status=1; \
 	exit $$status

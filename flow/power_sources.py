@@ -73,7 +73,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--layer", default="TopMetal1")
     parser.add_argument("--check", metavar="TOML",
-                        help="fail unless the [power] table that ends TOML holds these sources")
+                        help="fail unless the [power] table of TOML holds exactly these sources")
     args = parser.parse_args()
 
     die_box, shapes = supply_pins(args.def_file, list(FIRST_STRAP))
@@ -94,7 +94,14 @@ def main():
     marker = "\n[power]\n"
     if marker not in config:
         sys.exit(f"power_sources: {args.check} has no [power] table")
-    if config.split(marker, 1)[1] != text:
+    # The table runs to the next table header; blank and comment lines just
+    # before that header belong to the next table.
+    table = config.split(marker, 1)[1]
+    header = re.search(r"^\[", table, re.M)
+    lines = (table[:header.start()] if header else table).split("\n")
+    while lines and (not lines[-1].strip() or lines[-1].lstrip().startswith("#")):
+        lines.pop()
+    if "\n".join(lines) + "\n" != text:
         sys.exit(f"power_sources: the sources in {args.check} differ from {args.def_file}")
     count = sum(len(crossings) for crossings in points.values())
     print(f"power_sources: {count} feed points in {args.check} match {args.def_file}")

@@ -31,7 +31,8 @@ ECO_REDUCED_NETLIST := $(ECO_REDUCED_WORK)/final.v
 
 .PHONY: eco eco-base eco-reduced eco-ci eco-bad eco-trial eco-signoff eco-signoff-base eco-signoff-reduced \
         eco-checks-base eco-checks-reduced eco-clock-check-base eco-clock-check-reduced eco-paths \
-        eco-flow-timing-bad eco-config-check eco-config-bad eco-status-bad eco-pictures
+        eco-flow-timing-bad eco-config-check eco-config-bad eco-status-bad eco-pictures \
+        eco-power-sources-bad
 
 eco: eco-base eco-reduced
 
@@ -222,7 +223,7 @@ eco-pictures: $(ECO_BASE_DEF) $(ECO_REDUCED_DEF)
 # Both patches from the release layouts, their masks against the release's
 # and the STATUS checks on their netlists, with the bad inputs
 eco-ci: $(ECO_BASE_NETLIST) $(ECO_REDUCED_NETLIST)
-	$(MAKE) eco-bad eco-status-bad masks-check-bad status-check-bad
+	$(MAKE) eco-bad eco-status-bad masks-check-bad status-check-bad eco-power-sources-bad
 	$(MAKE) status-check STATUS_NETLIST=$(ECO_BASE_NETLIST) STATUS_WORK=$(ECO_BASE_WORK)/status
 	$(MAKE) status-check STATUS_NETLIST=$(ECO_REDUCED_NETLIST) STATUS_WORK=$(ECO_REDUCED_WORK)/status
 	$(MAKE) masks-check MASKS_PATCHED=$(ECO_BASE_RESULTS)/6_final.gds MASKS_RELEASE=$(FLOW_RESULTS)/6_final.gds \
@@ -240,6 +241,19 @@ eco-status-bad: $(ECO_BASE_NETLIST)
 	mkdir -p $(ECO_BASE_WORK)/bad
 	python3 flow/eco/break_patch.py $(ECO_BASE_NETLIST) $(ECO_BASE_WORK)/bad/open_input.v
 	! $(MAKE) status-check STATUS_NETLIST=$(ECO_BASE_WORK)/bad/open_input.v STATUS_WORK=$(ECO_BASE_WORK)/bad/status
+
+# The feed-point check must refuse the base ECO configuration with one feed
+# point moved by 2 um, where the [frozen] table follows [power]
+ECO_FEED_POINT := ["TopMetal1", 61.48, 250.00]
+eco-power-sources-bad: $(ECO_BASE_DEF)
+	mkdir -p $(ECO_BASE_WORK)/bad
+	python3 -c 'import sys; text = open(sys.argv[1]).read(); point = sys.argv[2]; \
+	  sys.exit("feed point not found once") if text.count(point) != 1 else None; \
+	  print(text.replace(point, point.replace("250.00", "252.00")), end="")' \
+	  $(ECO_SIGNOFF) '$(ECO_FEED_POINT)' > $(ECO_BASE_WORK)/bad/moved_feed.toml
+	python3 flow/power_sources.py $(ECO_BASE_DEF) --check $(ECO_BASE_WORK)/bad/moved_feed.toml \
+	  2>&1 | tee $(ECO_BASE_WORK)/bad/power_sources.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^power_sources: the sources in .* differ from" $(ECO_BASE_WORK)/bad/power_sources.log
 
 # The timing comparison must refuse a flow report 60 ps off the sign-off's
 eco-flow-timing-bad:
