@@ -22,7 +22,11 @@ scan-inserted netlist with the same constraints. Release 1.4 of both
 revisions and their views was built in run release-7, a ``make signoff``
 with an empty build folder that rebuilt the layouts of release 1.3 and
 patched them (Section 2.4). Both patched revisions passed their sign-off
-and every project check (Section 11). The reduced revision gives up
+and every project check (Section 11). Release 1.4.1 changes the testbench
+and documents only; run release-8 rebuilt the layouts and views of both
+revisions with the same contents (netlists, DEFs, LEF, Liberty and SDC byte
+for byte; GDS and SPEF differ only in their dates), so every figure of
+release-7 below holds for release 1.4.1. The reduced revision gives up
 a strip along the east edge to the output formatter. Its strip is 6% of the
 base width (171.79 um) rounded up to whole 0.48 um sites, which is 358
 sites or 171.84 um (6.00%). The two revisions are compared below.

@@ -71,6 +71,9 @@ stage did not produce the figure.
    eco-4r       30e9a5d+   ECO 1.4, reduced, part   +0.731    0.000     +0.085  0          0      45,538       -
    release-7    e3ac5b7    make signoff, ECO base   +0.794    0.000     +0.082  0          0      45,538       1,125,850
    release-7    e3ac5b7    make signoff, ECO red.   +0.731    0.000     +0.085  0          0      45,538       1,131,462
+   release-8a   7293409    make signoff, ECO base   +0.794    0.000     +0.082  0          0      45,538       1,125,850
+   release-8    8238f19    make signoff, ECO base   +0.794    0.000     +0.082  0          0      45,538       1,125,850
+   release-8    8238f19    make signoff, ECO red.   +0.731    0.000     +0.085  0          0      45,538       1,131,462
    ===========  =========  =======================  ========  ========  ======  =========  =====  ===========  ==================
 
 The records below give the reasons.
@@ -95,6 +98,7 @@ The records below give the reasons.
    ``eco_trial.rst``                trial of the metal-only ECO stage
    ``release_1_3.rst``              release 1.3: outline at 49%, pins, flow timing
    ``release_1_4.rst``              release 1.4: STATUS bit 1 by metal-only ECO
+   ``release_1_4_1.rst``            release 1.4.1: workload rate at any core period
    ===============================  ==================================================
 
 ``placed.png`` is the placed layout of run place-2 (``routed.png`` showed
@@ -184,3 +188,12 @@ project's check scripts; run release-7c ran the mended checks on its build
 (``release_1_4.rst``, Section 4), and run release-7r ``signoff run
 --release`` on both configurations (31 checks passed on each).
 ``eco_patch.png`` and ``eco_patch_reduced.png`` show its patches.
+
+Runs release-8a and release-8 (``release_1_4_1.rst``) are ``make signoff``
+with ``--record`` of release 1.4.1 in clean clones with empty build
+folders; they laid out and patched both revisions again, with netlists and
+final DEFs byte for byte release-7's, so their figures are release-7's.
+Run release-8a exited 2 (the feed-point check, and a reduced sign-off
+ended by the memory limit while release-8 ran beside it); run release-8
+exited 0, and run release-8r is ``signoff run --release`` on its build.
+Runs p-1 to p-7 of that record ran the testbench alone.

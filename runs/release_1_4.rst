@@ -189,6 +189,15 @@ and one of 1,218 (core).
                            portofino_reduced_eco: 31 passed`` (1,634 s)
    ===========  =========  ====================================================================
 
+This record missed a third failure of release-7's make, found in release
+1.4.1 (run release-8a, ``runs/release_1_4_1.rst``): the feed-point check
+``flow/power_sources.py --check`` failed on both ECO configurations
+(``the sources in signoff/portofino_eco.toml differ from ...``), because it
+compared all text after ``[power]`` with the feed points, and the ECO
+configurations have their ``[frozen]`` table after it. Their sources equal
+the patched DEFs' (525 base, 497 reduced), so the sign-off's IR check read
+the right feed points; the check was mended in commit 8238f19.
+
 Run release-7 built both netlists, both layouts of release 1.3 and both
 patches from the committed files only. The starts were byte for byte
 release-6's (``e20b6da9...`` base, ``07673cdd...`` reduced) and the patched
@@ -326,7 +335,10 @@ and found none broken.
 ======
 
 - Run release-7's make exited 2 on the two check-script faults of
-  Section 4; the mended checks passed on its build in run release-7c.
+  Section 4; the mended checks passed on its build in run release-7c. A
+  third fault, found in release 1.4.1 (``runs/release_1_4_1.rst``), was
+  missed in this record: the feed-point check failed on both ECO
+  configurations in release-7 too.
 - The new read path runs through spare gates of the smallest drive; its
   slack is in Section 5.
 - The register form of Section 1 is an estimate; it was not built.
