@@ -312,9 +312,10 @@ and the high byte of a counter is copied at the same edge.
 A write to CLEAR in the same cycle as a count leaves the counter at 0, and it
 also clears the holding registers. Each counter has its own holding register.
 
-DISCARDED counts the crossing numbers skipped between consecutive accepted
-crossings. For the first crossing accepted after a reset it adds the
-crossings of its own frame that came before it, and nothing before that.
+DISCARDED counts the crossings skipped between consecutive accepted
+crossings, however many there are. For the first crossing accepted after a
+reset it adds the crossings of its own frame that came before it, and
+nothing before that.
 
 6.3 Parameter sets
 ------------------

@@ -135,7 +135,8 @@ file under ``rtl/``.
    ===================  ===========  ===========================================
    ``bunch_input``      bunch        input registers, crossing counter,
                                      acceptance, open handshake
-   ``cluster_fifo`` x2  both         8-word FIFO of 139-bit words, Gray pointers
+   ``cluster_fifo`` x2  both         8-word FIFOs of 155-bit (pixel) and 140-bit
+                                     (strip) words, Gray pointers
    ``core_control``     core         reset and flush sequencing, ``core_open``
    ``pixel_writer``     core         bank writes, written-word lists, clearing
    ``strip_window``     core         unpacking, parameter copy, eight-entry

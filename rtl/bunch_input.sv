@@ -5,25 +5,25 @@
 module bunch_input
   import portofino_pkg::*;
 (
-  input  logic              bx_clk,
-  input  logic              bx_rst_n,
-  input  logic              test_mode,
+  input  logic                  bx_clk,
+  input  logic                  bx_rst_n,
+  input  logic                  test_mode,
 
-  input  logic [BUS_W-1:0]  pix_data,
-  input  logic              pix_valid,
-  input  logic [BUS_W-1:0]  str_data,
-  input  logic              str_valid,
+  input  logic [BUS_W-1:0]      pix_data,
+  input  logic                  pix_valid,
+  input  logic [BUS_W-1:0]      str_data,
+  input  logic                  str_valid,
 
-  input  logic              core_open,
-  input  logic              pix_full,
-  input  logic              str_full,
+  input  logic                  core_open,
+  input  logic                  pix_full,
+  input  logic                  str_full,
 
-  output logic              wr_en,
-  output logic              wr_flush,
-  output logic [WORD_W-1:0] pix_word,
-  output logic [WORD_W-1:0] str_word,
-  output logic              bx_closed,
-  output logic              bx_rst_int_n
+  output logic                  wr_en,
+  output logic                  wr_flush,
+  output logic [PIX_WORD_W-1:0] pix_word,
+  output logic [STR_WORD_W-1:0] str_word,
+  output logic                  bx_closed,
+  output logic                  bx_rst_int_n
 );
 
   // ---------------------------------------------------------------------------
@@ -88,12 +88,39 @@ module bunch_input
   end
 
   // ---------------------------------------------------------------------------
+  // Crossings discarded before each accepted one
+  // ---------------------------------------------------------------------------
+
+  // The core cannot tell a gap from crossing numbers once it reaches 2048
+  // crossings, so the count travels with each accepted word. It saturates
+  // like the DISCARDED counter. A gap of seven or more means the previous
+  // accepted crossing lies in another frame, whatever the frame numbers say.
+  logic [GAP_W-1:0] gap;
+  logic             gap_left_frame;
+  logic             accepted;
+
+  assign accepted       = wr_en & ~wr_flush;
+  assign gap_left_frame = gap >= GAP_W'(7);
+
+  always_ff @(posedge bx_clk or negedge bx_rst_int_n) begin
+    if (!bx_rst_int_n) begin
+      gap <= '0;
+    end else if (sample_valid) begin
+      if (accepted) begin
+        gap <= '0;
+      end else if (gap != '1) begin
+        gap <= gap + 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Acceptance into both FIFOs
   // ---------------------------------------------------------------------------
 
   assign wr_en    = sample_valid & bx_open & ~pix_full & ~str_full;
-  assign pix_word = {sample_crossing, sample_pix};
-  assign str_word = {sample_crossing, sample_str};
+  assign pix_word = {gap, sample_crossing, sample_pix};
+  assign str_word = {gap_left_frame, sample_crossing, sample_str};
 
   // ---------------------------------------------------------------------------
   // Open handshake

@@ -4,12 +4,14 @@
 
 module cluster_fifo
   import portofino_pkg::*;
-(
+#(
+  parameter int WIDTH = WORD_W
+) (
   input  logic              bx_clk,
   input  logic              bx_rst_n,
   input  logic              wr_flush,
   input  logic              wr_en,
-  input  logic [WORD_W-1:0] wr_word,
+  input  logic [WIDTH-1:0] wr_word,
   output logic              wr_full,
 
   input  logic              clk,
@@ -18,7 +20,7 @@ module cluster_fifo
   input  logic              test_mode,
   input  logic              rd_pop,
   output logic              rd_valid,
-  output logic [WORD_W-1:0] rd_word
+  output logic [WIDTH-1:0] rd_word
 );
 
   localparam int DEPTH = 8;
@@ -55,11 +57,11 @@ module cluster_fifo
   // Storage
   // ---------------------------------------------------------------------------
 
-  logic [WORD_W-1:0] storage [DEPTH];
+  logic [WIDTH-1:0] storage [DEPTH];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_word
     logic              word_clk;
-    logic [WORD_W-1:0] word;
+    logic [WIDTH-1:0] word;
 
     clock_gate u_gate (
       .clk       (bx_clk),

@@ -18,7 +18,7 @@ module config_link
   input  logic        core_open,
   output param_set_t  params,
 
-  input  logic [10:0] discard_inc,
+  input  logic [15:0] discard_inc,
   input  logic [2:0]  collision_inc,
   input  logic [1:0]  lookup_inc,
   input  logic        frames_inc,
@@ -150,7 +150,7 @@ module config_link
   assign increment[FRAMES]     = 16'(frames_inc);
   assign increment[STUBS]      = 16'(stubs_inc);
   assign increment[TRUNCATED]  = 16'(trunc_inc);
-  assign increment[DISCARDED]  = 16'(discard_inc);
+  assign increment[DISCARDED]  = discard_inc;
   assign increment[COLLISIONS] = 16'(collision_inc);
   assign increment[LOOKUPS]    = 16'(lookup_inc);
 

@@ -11,7 +11,7 @@ module pixel_writer
   input  logic                         test_mode,
 
   input  logic                         rd_valid,
-  input  logic [WORD_W-1:0]            rd_word,
+  input  logic [PIX_WORD_W-1:0]        rd_word,
   output logic                         rd_pop,
 
   output logic [SEQ_W-1:0]             closed_seq,
@@ -22,7 +22,7 @@ module pixel_writer
   output logic [BANKS-1:0][DATA_W-1:0] wr_data,
 
   output logic                         clear_done,
-  output logic [XING_W-1:0]            discard_inc,
+  output logic [GAP_W-1:0]             discard_inc,
   output logic [2:0]                   collision_inc
 );
 
@@ -99,7 +99,8 @@ module pixel_writer
   // Slot decode
   // ---------------------------------------------------------------------------
 
-  logic [XING_W-1:0]                 pop_crossing;
+  logic [2:0]                        pop_position;
+  logic [GAP_W-1:0]                  pop_gap;
   logic [CLUSTERS-1:0][9:0]          slot_column;
   logic [CLUSTERS-1:0]               slot_present;
   logic [CLUSTERS-1:0][CLUSTERS-1:0] same_group;
@@ -110,7 +111,8 @@ module pixel_writer
   logic [CLUSTERS-1:0][BANK_W-1:0]   slot_bank;
   logic [CLUSTERS-1:0][INDEX_W-1:0]  slot_index;
 
-  assign pop_crossing = rd_word[WORD_W-1 -: XING_W];
+  assign pop_position = rd_word[BUS_W +: 3];
+  assign pop_gap      = rd_word[WORD_W +: GAP_W];
 
   // Columns 960 to 1023 are exactly those with bits [9:6] all set
   always_comb begin
@@ -556,34 +558,30 @@ module pixel_writer
   // Counter increments
   // ---------------------------------------------------------------------------
 
-  logic              first_pop;
-  logic [XING_W-1:0] last_crossing;
-  logic [2:0]        collision_count;
+  logic       first_pop;
+  logic [2:0] collision_count;
 
   assign collision_count = 3'(count_ones(decode_collided));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_pop     <= 1'b1;
-      last_crossing <= '0;
       discard_inc   <= '0;
       collision_inc <= '0;
     end else if (flush) begin
       first_pop     <= 1'b1;
-      last_crossing <= '0;
       discard_inc   <= '0;
       collision_inc <= '0;
     end else begin
       if (rd_pop && first_pop) begin
-        discard_inc <= XING_W'(pop_crossing[2:0]);
+        discard_inc <= GAP_W'(pop_position);
       end else if (rd_pop) begin
-        discard_inc <= pop_crossing - last_crossing - 1'b1;
+        discard_inc <= pop_gap;
       end else begin
         discard_inc <= '0;
       end
       if (rd_pop) begin
-        first_pop     <= 1'b0;
-        last_crossing <= pop_crossing;
+        first_pop <= 1'b0;
       end
       collision_inc <= decode_advance ? collision_count : 3'd0;
     end

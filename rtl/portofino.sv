@@ -44,15 +44,15 @@ module portofino
   // Bunch side
   // ---------------------------------------------------------------------------
 
-  logic              core_open;
-  logic              bx_closed;
-  logic              fifo_wr_en;
-  logic              fifo_wr_flush;
-  logic              bx_rst_int_n;
-  logic [WORD_W-1:0] pix_wr_word;
-  logic [WORD_W-1:0] str_wr_word;
-  logic              pix_full;
-  logic              str_full;
+  logic                  core_open;
+  logic                  bx_closed;
+  logic                  fifo_wr_en;
+  logic                  fifo_wr_flush;
+  logic                  bx_rst_int_n;
+  logic [PIX_WORD_W-1:0] pix_wr_word;
+  logic [STR_WORD_W-1:0] str_wr_word;
+  logic                  pix_full;
+  logic                  str_full;
 
   bunch_input u_bunch (
     .bx_clk      (bx_clk),
@@ -97,14 +97,16 @@ module portofino
   // Cluster FIFOs
   // ---------------------------------------------------------------------------
 
-  logic              pix_rd_valid;
-  logic              pix_rd_pop;
-  logic [WORD_W-1:0] pix_rd_word;
-  logic              str_rd_valid;
-  logic              str_rd_pop;
-  logic [WORD_W-1:0] str_rd_word;
+  logic                  pix_rd_valid;
+  logic                  pix_rd_pop;
+  logic [PIX_WORD_W-1:0] pix_rd_word;
+  logic                  str_rd_valid;
+  logic                  str_rd_pop;
+  logic [STR_WORD_W-1:0] str_rd_word;
 
-  cluster_fifo u_pix_fifo (
+  cluster_fifo #(
+    .WIDTH (PIX_WORD_W)
+  ) u_pix_fifo (
     .bx_clk      (bx_clk),
     .bx_rst_n    (bx_rst_int_n),
     .wr_flush    (fifo_wr_flush),
@@ -120,7 +122,9 @@ module portofino
     .rd_word     (pix_rd_word)
   );
 
-  cluster_fifo u_str_fifo (
+  cluster_fifo #(
+    .WIDTH (STR_WORD_W)
+  ) u_str_fifo (
     .bx_clk      (bx_clk),
     .bx_rst_n    (bx_rst_int_n),
     .wr_flush    (fifo_wr_flush),
@@ -141,7 +145,7 @@ module portofino
   // ---------------------------------------------------------------------------
 
   param_set_t  params;
-  logic [10:0] discard_inc;
+  logic [15:0] discard_inc;
   logic [2:0]  collision_inc;
   logic [1:0]  lookup_inc;
   logic        frames_inc;

@@ -13,7 +13,7 @@ module strip_window
   input  logic                         test_mode,
 
   input  logic                         rd_valid,
-  input  logic [WORD_W-1:0]            rd_word,
+  input  logic [STR_WORD_W-1:0]        rd_word,
   output logic                         rd_pop,
 
   input  param_set_t                   params,
@@ -152,6 +152,7 @@ module strip_window
   logic [3:0]           record_tag;
   logic                 record_restart;
   logic [7:0]           head_frame;
+  logic                 head_left_frame;
   logic                 head_new_frame;
   logic                 open_pending;
   logic                 take;
@@ -237,8 +238,11 @@ module strip_window
   // Unpack head
   // ---------------------------------------------------------------------------
 
-  assign head_frame     = rd_word[WORD_W-1 -: 8];
-  assign head_new_frame = !frame_active || head_frame != open_frame;
+  // A crossing after a gap of seven or more starts a frame even when its
+  // frame number equals the open one, 256 frames on.
+  assign head_frame      = rd_word[BUS_W + 3 +: 8];
+  assign head_left_frame = rd_word[WORD_W];
+  assign head_new_frame  = !frame_active || head_frame != open_frame || head_left_frame;
 
   // The framer's free flags trail an opening by a cycle, so a second frame
   // waits until the open of the first has been sent.
