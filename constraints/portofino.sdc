@@ -191,16 +191,64 @@ set_false_path -hold -from [get_clocks bx_clk] -to [get_clocks clk]
 # Asynchronous resets
 # ---------------------------------------------------------------------------
 
-# A zero delay on the clock of each reset's own domain lets the timer count
-# the first stage of the bunch reset request synchronizer as constrained.
+# rst_n and bx_rst_n are asynchronous. In operation they reach only the reset
+# synchronizers and the two bunch reset request synchronizers, and under
+# test_mode the bypass takes them to every clear. Each path is bounded to
+# 7.5 ns without clock latency and its removal check is dropped, except the
+# paths to the bunch reset synchronizer in operation.
 set_input_delay -clock clk    0.0 [get_ports rst_n]
 set_input_delay -clock bx_clk 0.0 [get_ports bx_rst_n]
 
-# rst_n and bx_rst_n are asynchronous. In operation they reach only the reset
-# synchronizers and the two bunch reset request synchronizers, and under test_mode
-# the bypass takes them to every clear. Each path is bounded to 7.5 ns
-# without clock latency and its removal check is dropped.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n bx_rst_n}]
-set_false_path -hold -from [get_ports {rst_n bx_rst_n}]
+# Core reset, bounded on every path
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
+
+# Core reset, no removal check
+set_false_path -hold -from [get_ports rst_n]
+
+# Crossings are numbered from the first bx_clk edge that releases the bunch
+# reset synchronizer, and the pin may be released 3 ns before or after an
+# edge. In operation the two clears of that synchronizer are therefore
+# timed against bx_clk with its latency: a release 3 ns before an edge must
+# meet recovery at that edge, and one 3 ns after it must meet removal.
+set release_margin 3.0
+
+if {$sdc_mode eq "shift"} {
+  # Bunch reset in shift, bounded on every path
+  set_max_delay 7.5 -ignore_clock_latency -from [get_ports bx_rst_n]
+
+  # Bunch reset in shift, no removal check
+  set_false_path -hold -from [get_ports bx_rst_n]
+} elseif {$sdc_mode eq "func"} {
+  set release_clears [get_pins {u_bunch.u_bx_rst.meta*/RESET_B u_bunch.u_bx_rst.held*/RESET_B}]
+  set request_ends   [get_pins {u_bunch.u_run_sync.meta*/D u_control.u_flush_sync.meta*/D}]
+
+  # Release window, recovery side
+  set_max_delay $release_margin -from [get_ports bx_rst_n] -to $release_clears
+
+  # Release window, removal side
+  set_min_delay [expr {-$release_margin}] -from [get_ports bx_rst_n] -to $release_clears
+
+  # Reset request synchronizers, bounded as crossings
+  set_max_delay 7.5 -ignore_clock_latency -from [get_ports bx_rst_n] -to $request_ends
+
+  # Reset request synchronizers, no hold check
+  set_false_path -hold -from [get_ports bx_rst_n] -to $request_ends
+} else {
+  # The flow also times the test bypass to every clear, and synthesis does
+  # not know the synchronizer's flops yet. Both keep the bound on every end,
+  # and the layout sees the recovery side of the window once they exist.
+  set release_clears [get_pins -quiet {u_bunch.u_bx_rst.meta*/RESET_B u_bunch.u_bx_rst.held*/RESET_B}]
+
+  # Bunch reset in the flow, bounded on every path
+  set_max_delay 7.5 -ignore_clock_latency -from [get_ports bx_rst_n]
+
+  # Bunch reset in the flow, no removal check
+  set_false_path -hold -from [get_ports bx_rst_n]
+
+  if {[llength $release_clears] > 0} {
+    # Release window in the flow, recovery side
+    set_max_delay $release_margin -from [get_ports bx_rst_n] -to $release_clears
+  }
+}
 
 unset sdc_mode sdc_input_drive
