@@ -15,7 +15,8 @@ export PDK_ROOT FLOW_HOME
 
 .PHONY: all test ci bench mutants model place scan-inserted placed-checks early check-floorplan \
         check-floorplan-bad check-final picture picture-final equiv-placed final clock-check utilization-check \
-        utilization-check-bad power-sources signoff signoff-1.3 signoff-base path-report pins-release pins-release-placed pins-tables \
+        utilization-check-bad power-sources power-sources-bad flow-timing-bad signoff signoff-base path-report \
+        pins-release pins-release-placed pins-tables \
         pins-order pins-order-bad \
         pins-release-bad spare-map clean FORCE
 
@@ -44,13 +45,10 @@ build/stamp/%.sha: FORCE
 
 STAMP_synth      := tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc) $(RTL_FILES)
 STAMP_VARS_synth := LANES=$(LANES)
-STAMP_synth_1_3      := tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc) $(START_RTL_FILES)
-STAMP_VARS_synth_1_3 := LANES=$(LANES)
 
-# The layout's inputs are the netlist of release 1.3, the settings and the
-# hook scripts that config.mk names, so a change to a report script reruns
-# no layout. Release 1.4 changes the 1.3 layouts by metal only (eco.mk).
-STAMP_place := $(START_SYN_DIR)/portofino.v flow/config.mk constraints/portofino.sdc tools/flow.mk \
+# The layout's inputs are the netlist, the settings and the hook scripts
+# that config.mk names, so a change to a report script reruns no layout.
+STAMP_place := $(SYN_DIR)/portofino.v flow/config.mk constraints/portofino.sdc tools/flow.mk \
                $(addprefix flow/,outline.tcl scan_swap.tcl floorplan.tcl tracks.tcl pdn.tcl \
                  scan_stitch.tcl clock_tree.tcl post_cts.tcl report_placed.tcl macro_ties.tcl spares.tcl spare_plan.tcl \
                  layer_rc.tcl final_corners.tcl rcx_extract.tcl scale_spef.py sram_hold.tcl \
@@ -59,7 +57,7 @@ STAMP_place := $(START_SYN_DIR)/portofino.v flow/config.mk constraints/portofino
 # A stamp hashes generated inputs, so those are built first. Hashed before
 # they existed, the stamp changed again once they did, and the next make
 # laid the design out a second time.
-build/stamp/place.sha: $(START_SYN_DIR)/portofino.v
+build/stamp/place.sha: $(SYN_DIR)/portofino.v
 
 # ---------------------------------------------------------------------------
 # Layout through placement
@@ -75,7 +73,7 @@ PLACED_DEF   := $(FLOW_RESULTS)/3_place.odb.def
 
 place: $(PLACED_DEF)
 
-$(PLACED_DEF): build/stamp/place.sha $(START_SYN_DIR)/portofino.v
+$(PLACED_DEF): build/stamp/place.sha $(SYN_DIR)/portofino.v
 	rm -rf build/flow/results build/flow/logs build/flow/reports build/flow/objects
 	mkdir -p build/flow
 	$(FLOW) synth > build/flow/flow.log 2>&1
@@ -170,26 +168,18 @@ power-sources: $(FINAL_DEF)
 FINAL_NETLIST := build/flow/final.v
 FINAL_CHECKS  := SCAN_LAYOUT=6_final.odb SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST)
 
-# Release 1.4: both revisions of release 1.3, built from its netlist, are
-# patched by metal only and signed off whole against the netlist of this
-# commit's RTL; then the views of both patched revisions and the tables of
-# doc/integration.rst read from them. The bench also runs at a core period
-# of 6.25 ns and on a copy that falls behind (tests/period). signoff-1.3 signs off the starts
-# against the netlist of release 1.3 (its rtl check needs that release's RTL).
+# Both revisions are signed off whole, with the project's own checks, then
+# the views of both and the tables of doc/integration.rst read from them.
+# The bench also runs at a core period of 6.25 ns and on a copy that falls
+# behind (tests/period).
 signoff:
 	status=0; \
 	$(MAKE) bench-period bench-period-bad || status=1; \
-	$(MAKE) eco-signoff-base || status=1; \
-	$(MAKE) eco-signoff-reduced || status=1; \
-	$(MAKE) eco-status-bad eco-bad eco-flow-timing-bad eco-power-sources-bad || status=1; \
-	$(MAKE) views-check views-check-bad || status=1; \
-	$(MAKE) view-tables view-tables-bad || status=1; \
-	exit $$status
-
-signoff-1.3:
-	status=0; \
 	$(MAKE) signoff-base || status=1; \
 	$(MAKE) reduced-signoff || status=1; \
+	$(MAKE) status-check-bad flow-timing-bad power-sources-bad || status=1; \
+	$(MAKE) views-check views-check-bad || status=1; \
+	$(MAKE) view-tables view-tables-bad || status=1; \
 	exit $$status
 
 signoff-base: $(FINAL_DEF)
@@ -198,13 +188,44 @@ signoff-base: $(FINAL_DEF)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) scan-check $(FINAL_CHECKS) || status=1; \
 	$(MAKE) reset-check $(FINAL_CHECKS) || status=1; \
+	$(MAKE) status-check STATUS_NETLIST=$(FINAL_NETLIST) STATUS_WORK=build/status/base || status=1; \
 	$(MAKE) utilization-check || status=1; \
 	$(MAKE) utilization-check-bad || status=1; \
 	$(MAKE) clock-check || status=1; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) pins-release || status=1; \
 	$(MAKE) pins-order pins-order-bad || status=1; \
+	python3 flow/flow_timing.py $(FLOW_REPORTS)/6_final_corners.rpt build/signoff/portofino/report.json \
+	  || status=1; \
 	exit $$status
+
+# The flow's final slack must agree with the sign-off's within 50 ps. The
+# check must refuse a copy of the report with the slow setup slack 60 ps
+# higher.
+FLOW_REPORTS := build/flow/reports/ihp-sg13g2/portofino/base
+
+flow-timing-bad:
+	mkdir -p build/flow/bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  print(re.sub(r"(mode func, corner slow: worst setup slack )(-?[0-9.]+)", \
+	    lambda m: m.group(1) + "%.3f" % (float(m.group(2)) + 0.060), text), end="")' \
+	  $(FLOW_REPORTS)/6_final_corners.rpt > build/flow/bad/6_final_corners.rpt
+	python3 flow/flow_timing.py build/flow/bad/6_final_corners.rpt build/signoff/portofino/report.json \
+	  | tee build/flow/bad/flow_timing.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "setup func slow .*FAIL: over 50 ps" build/flow/bad/flow_timing.log
+
+# The check must refuse a [power] table with one feed point moved by 2 um.
+POWER_FEED_POINT := ["TopMetal1", 61.48, 250.00]
+
+power-sources-bad: $(FINAL_DEF)
+	mkdir -p build/flow/bad
+	python3 -c 'import sys; text = open(sys.argv[1]).read(); point = sys.argv[2]; \
+	  sys.exit("feed point not found once") if text.count(point) != 1 else None; \
+	  print(text.replace(point, point.replace("250.00", "252.00")), end="")' \
+	  $(CONFIG) '$(POWER_FEED_POINT)' > build/flow/bad/moved_feed.toml
+	python3 flow/power_sources.py $(FINAL_DEF) --check build/flow/bad/moved_feed.toml \
+	  2>&1 | tee build/flow/bad/power_sources.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^power_sources: the sources in .* differ from" build/flow/bad/power_sources.log
 
 # ---------------------------------------------------------------------------
 # Checks of the placed design
@@ -314,10 +335,8 @@ build/flow/placed.v: $(PLACED_DEF)
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist \
 	  NETLIST_ODB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb NETLIST_OUT=$(CURDIR)/$@
 
-# The layout is that of release 1.3, so the RTL is that release's.
-equiv-placed: build/flow/placed.v $(START_SYN_DIR)/portofino.v
-	$(MAKE) equiv EQUIV_NETLIST=build/flow/placed.v EQUIV_STITCHED=1 SYN_DIR=$(START_SYN_DIR) \
-	  RTL_FILES="$(START_RTL_FILES)"
+equiv-placed: build/flow/placed.v $(SYN_DIR)/portofino.v
+	$(MAKE) equiv EQUIV_NETLIST=build/flow/placed.v EQUIV_STITCHED=1
 
 # ---------------------------------------------------------------------------
 # Function
@@ -341,10 +360,10 @@ test: ci
 ci: mutants bench-period bench-period-bad mutant-proof mutant-proof-bad mutant-26-check mutant-26-check-bad mutant-109-proof mutant-109-proof-bad synth place placed-checks pins-release-placed pins-release-bad \
     pins-order pins-order-bad \
     equiv-placed scan-check scan-check-bad reset-check reset-check-bad reduced-ci \
-    eco-config-check eco-config-bad eco-ci
+    status-check-rtl status-check-bad
 
 clean:
-	rm -rf build/syn build/syn_1_3 build/flow build/reduced build/eco build/views build/stamp build/signoff
+	rm -rf build/syn build/flow build/reduced build/status build/views build/stamp build/signoff
 
 # ---------------------------------------------------------------------------
 # Reduced-outline revision
@@ -360,7 +379,7 @@ pins-tables: $(FINAL_DEF) $(REDUCED_FINAL_DEF)
 	  --title 'Pin table of release 1.3, reduced-outline revision (portofino_reduced)'
 
 # ---------------------------------------------------------------------------
-# Metal-only ECO of the base revision
+# STATUS at gate level
 # ---------------------------------------------------------------------------
 
-include flow/eco/eco.mk
+include tests/status/status.mk

@@ -16,11 +16,9 @@ export WORK_HOME      ?= $(PROJECT_DIR)/build/flow
 # Netlist, constraints and views
 # ----------------------------------------------------------------------------
 
-# The layout is that of release 1.3, from its netlist; release 1.4 patches
-# it by metal only. The flow's SDC leaves the scan controls free, so that
-# shift paths are repaired too. Placed timing is reported in the functional
-# mode.
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/syn_1_3/portofino.v
+# The flow's SDC leaves the scan controls free, so that shift paths are
+# repaired too. Placed timing is reported in the functional mode.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/syn/portofino.v
 export SDC_FILE            ?= $(PROJECT_DIR)/constraints/portofino.sdc
 export FUNC_SDC_FILE        = $(PROJECT_DIR)/constraints/portofino_func.sdc
 
@@ -53,11 +51,13 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_corners.tcl
 # The flow's own outline from these counts plain flops. After the scan
 # swap, outline.tcl draws it again from the area that is placed, with the
 # planned spare cells (spare_plan.tcl): cells, spares and macros at 49% of
-# the core, 2:1 east-west (2843.52 x 1421.28 um core, 2863.68 x 1443.96 um
-# die since release 1.3; doc/plan.rst, Section 4).
+# the core, 2:1 east-west. CORE_OUTLINE keeps the core of release 1.3
+# (2843.04 x 1421.28 um, die 2863.20 x 1443.96 um; doc/plan.rst, Section
+# 7.1), so the die and the pins stay.
 export CORE_UTILIZATION   = 49
 export CORE_ASPECT_RATIO  = 0.5
 export CORE_MARGIN        = 10
+export CORE_OUTLINE       = 2843.04 1421.28
 export EAST_STRIP_PERCENT = 6
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 

@@ -64,6 +64,20 @@ for {set round 0} {$round < 10} {incr round} {
 if {$count != $clusters} {
   utl::error FLW 935 "Outline: the planned spare clusters do not settle ($clusters, then $count)."
 }
+
+# A released outline is kept as it is, so the die and every pin stay where
+# they were. The start check holds its utilization to the target band.
+if {[info exists ::env(CORE_OUTLINE)]} {
+  lassign $::env(CORE_OUTLINE) outline_x outline_y
+  puts [format "Outline: %s x %s um solved, %s x %s um kept" \
+          [microns $core_x] [microns $core_y] $outline_x $outline_y]
+  set core_x [expr {round($outline_x * $dbu)}]
+  set core_y [expr {round($outline_y * $dbu)}]
+  if {$core_x % $site_x != 0 || $core_y % $row_y != 0} {
+    utl::error FLW 937 "Outline: CORE_OUTLINE $::env(CORE_OUTLINE) is not whole sites and rows."
+  }
+  lassign [spare_planned $core_x $core_y] clusters spares spare_cells
+}
 set margin_x [expr {int(ceil($::env(CORE_MARGIN) * double($dbu) / $site_x)) * $site_x}]
 set margin_y [expr {int(ceil($::env(CORE_MARGIN) * double($dbu) / $row_y)) * $row_y}]
 

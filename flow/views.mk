@@ -6,7 +6,7 @@ VIEWS_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 VIEWS_PROJECT := $(abspath $(VIEWS_SCRIPTS)/..)
 
 VIEWS_WORK    ?= build/flow
-VIEWS_RESULTS ?= $(VIEWS_WORK)/results/ihp-sg13g2/portofino/eco
+VIEWS_RESULTS ?= $(VIEWS_WORK)/results/ihp-sg13g2/portofino/base
 VIEWS_DIR     ?= build/views/base
 VIEWS_BAD     ?= $(VIEWS_DIR)_bad
 VIEWS_CORNERS  = slow typ fast
@@ -29,11 +29,10 @@ VIEWS_CHECK    = python3 $(VIEWS_SCRIPTS)/views_check.py --design portofino
 # Both revisions
 # ----------------------------------------------------------------------------
 
-# The views of release 1.4 are those of the patched layouts (eco.mk).
-VIEWS_REDUCED = VIEWS_WORK=build/reduced VIEWS_RESULTS=build/reduced/results/ihp-sg13g2/portofino/eco \
+VIEWS_REDUCED = VIEWS_WORK=build/reduced VIEWS_RESULTS=build/reduced/results/ihp-sg13g2/portofino/reduced \
                 VIEWS_DIR=build/views/reduced
 
-views: eco-base eco-reduced
+views: $(FINAL_DEF) $(REDUCED_FINAL_DEF)
 	$(MAKE) views-set
 	$(MAKE) views-set $(VIEWS_REDUCED)
 
@@ -163,10 +162,10 @@ views-check-bad-set: $(VIEWS_FILES)
 VIEW_TABLES = python3 $(VIEWS_SCRIPTS)/view_tables.py
 
 view-tables:
-	$(VIEW_TABLES) --views build/views/base --signoff build/signoff/portofino_eco \
+	$(VIEW_TABLES) --views build/views/base --signoff build/signoff/portofino \
 	  --label "base revision" > build/views/tables_base.rst.part
 	mv build/views/tables_base.rst.part build/views/tables_base.rst
-	$(VIEW_TABLES) --views build/views/reduced --signoff build/signoff/portofino_reduced_eco \
+	$(VIEW_TABLES) --views build/views/reduced --signoff build/signoff/portofino_reduced \
 	  --label "reduced revision" > build/views/tables_reduced.rst.part
 	mv build/views/tables_reduced.rst.part build/views/tables_reduced.rst
 
@@ -179,4 +178,4 @@ view-tables-bad:
 	done
 	rm build/views/tables_bad/portofino_fast.lib
 	grep -v 'clock_tree_path' build/views/base/portofino_fast.lib > build/views/tables_bad/portofino_fast.lib
-	! $(VIEW_TABLES) --views build/views/tables_bad --signoff build/signoff/portofino_eco --label bad > /dev/null
+	! $(VIEW_TABLES) --views build/views/tables_bad --signoff build/signoff/portofino --label bad > /dev/null

@@ -28,7 +28,7 @@ reason = "the stub outputs follow the east edge, which moves west by the width o
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/syn_1_3/portofino.v"
+synth = "build/syn/portofino.v"
 def   = "build/reduced/results/ihp-sg13g2/portofino/reduced/6_final.def"
 gds   = "build/reduced/results/ihp-sg13g2/portofino/reduced/6_final.gds"
 
@@ -60,7 +60,7 @@ reason = "test_mode takes both reset pins past their synchronizers to every clea
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_pix_fifo.wr_gray", "u_str_fifo.wr_gray", "u_pix_fifo.rd_gray", "u_str_fifo.rd_gray"]
-reason = "Gray-coded FIFO pointers, one bit changes per write or read"
+reason = "Gray-coded FIFO pointers: one bit changes per write or read. A write pointer is cleared to 0 only by the write flush, while the core holds its read side, and bx_closed, which lets the core open again, rises one bunch period after the pointers reach 0. A read pointer is cleared by the read flush or the core reset, which also flush the writes, so a full flag taken from it in flight affects only words that the flush drops"
 
 [[crossing]]
 scheme = "qualified"

@@ -142,7 +142,7 @@ eco-checks-base: $(ECO_BASE_DEF) $(ECO_BASE_NETLIST)
 	python3 flow/check_pins.py --order $(PINS_ORDER_BASE) $(ECO_BASE_DEF) || status=1; \
 	$(MAKE) eco-clock-check-base || status=1; \
 	$(MAKE) eco-paths ECO_REVISION=base || status=1; \
-	python3 flow/eco/flow_timing.py build/flow/reports/ihp-sg13g2/portofino/$(ECO_VARIANT)/6_final_corners.rpt \
+	python3 flow/flow_timing.py build/flow/reports/ihp-sg13g2/portofino/$(ECO_VARIANT)/6_final_corners.rpt \
 	  build/signoff/portofino_eco/report.json || status=1; \
 	exit $$status
 
@@ -163,7 +163,7 @@ eco-checks-reduced: $(ECO_REDUCED_DEF) $(ECO_REDUCED_NETLIST) $(ECO_BASE_DEF)
 	python3 flow/check_pins.py $(ECO_BASE_DEF) $(ECO_REDUCED_DEF) || status=1; \
 	$(MAKE) eco-clock-check-reduced || status=1; \
 	$(MAKE) eco-paths ECO_REVISION=reduced || status=1; \
-	python3 flow/eco/flow_timing.py build/reduced/reports/ihp-sg13g2/portofino/$(ECO_VARIANT)/6_final_corners.rpt \
+	python3 flow/flow_timing.py build/reduced/reports/ihp-sg13g2/portofino/$(ECO_VARIANT)/6_final_corners.rpt \
 	  build/signoff/portofino_reduced_eco/report.json || status=1; \
 	exit $$status
 
@@ -262,7 +262,7 @@ eco-flow-timing-bad:
 	  print(re.sub(r"(mode func, corner slow: worst setup slack )(-?[0-9.]+)", \
 	    lambda m: m.group(1) + "%.3f" % (float(m.group(2)) + 0.060), text), end="")' \
 	  build/flow/reports/ihp-sg13g2/portofino/$(ECO_VARIANT)/6_final_corners.rpt > $(ECO_BASE_WORK)/bad/6_final_corners.rpt
-	python3 flow/eco/flow_timing.py $(ECO_BASE_WORK)/bad/6_final_corners.rpt build/signoff/portofino_eco/report.json \
+	python3 flow/flow_timing.py $(ECO_BASE_WORK)/bad/6_final_corners.rpt build/signoff/portofino_eco/report.json \
 	  | tee $(ECO_BASE_WORK)/bad/flow_timing.log; test $${PIPESTATUS[0]} -eq 1
 	grep -q "setup func slow .*FAIL: over 50 ps" $(ECO_BASE_WORK)/bad/flow_timing.log
 

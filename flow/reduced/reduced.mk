@@ -166,9 +166,12 @@ reduced-signoff: $(REDUCED_FINAL_DEF) $(REDUCED_NETLIST)
 	$(MAKE) reduced-pins-release || status=1; \
 	$(MAKE) scan-check $(REDUCED_CHECKS) || status=1; \
 	$(MAKE) reset-check $(REDUCED_CHECKS) || status=1; \
+	$(MAKE) status-check STATUS_NETLIST=$(REDUCED_NETLIST) STATUS_WORK=build/status/reduced || status=1; \
 	$(MAKE) reduced-utilization || status=1; \
 	$(MAKE) reduced-clock-check || status=1; \
 	$(MAKE) reduced-check-final || status=1; \
+	python3 flow/flow_timing.py $(REDUCED_WORK)/reports/ihp-sg13g2/portofino/reduced/6_final_corners.rpt \
+	  build/signoff/portofino_reduced/report.json || status=1; \
 	exit $$status
 
 # The part that CI runs: the reduced floorplan from the base scan netlist

@@ -9,7 +9,6 @@ include $(STATUS_PROJECT)/tools/sim.mk
 
 PDK_ROOT           ?= /opt/pdk
 STATUS_NETLIST     ?= build/syn/portofino.v
-STATUS_BAD_NETLIST ?= build/syn_1_3/portofino.v
 STATUS_WORK        ?= build/status
 STATUS_TIMEOUT     ?= 600
 STATUS_RTL         ?= $(addprefix $(STATUS_PROJECT)/,$(shell python3 -c \
@@ -31,12 +30,16 @@ status-check: $(STATUS_NETLIST)
 status-check-rtl:
 	$(STATUS_CHECK) --design $(STATUS_RTL) --work $(STATUS_WORK)/rtl
 
-# The netlist of release 1.3 has no TRUNC, so STATUS bit 1 stays 0. The
+# A copy of the RTL whose STATUS bit 1 is tied to 0 has no TRUNC. The
 # check must fail on it at the first dropped stub, after the reset check
 # before it passed, so that a run that fails for another reason does not
 # count.
-status-check-bad: $(STATUS_BAD_NETLIST)
-	mkdir -p $(STATUS_WORK)/bad
-	! $(STATUS_CHECK) --design $< --work $(STATUS_WORK)/bad
-	grep -q "status check: after_reset: passed" $(STATUS_WORK)/bad/sim.log
-	grep -E "status check: first_truncation: TRUNC is 0, expected 1" $(STATUS_WORK)/bad/sim.log
+STATUS_BAD_DIR := $(abspath $(STATUS_WORK)/bad)
+
+status-check-bad:
+	mkdir -p $(STATUS_BAD_DIR)
+	python3 $(STATUS_DIR)/no_trunc.py $(STATUS_PROJECT)/rtl/config_link.sv $(STATUS_BAD_DIR)/config_link.sv
+	! $(STATUS_CHECK) --design $(patsubst $(STATUS_PROJECT)/rtl/config_link.sv,$(STATUS_BAD_DIR)/config_link.sv,$(STATUS_RTL)) \
+	  --work $(STATUS_BAD_DIR)/run
+	grep -q "status check: after_reset: passed" $(STATUS_BAD_DIR)/run/sim.log
+	grep -E "status check: first_truncation: TRUNC is 0, expected 1" $(STATUS_BAD_DIR)/run/sim.log
