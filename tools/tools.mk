@@ -18,7 +18,7 @@ KIT_REF  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STD_LIB  := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth synth-1.3 equiv
+.PHONY: synth equiv
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -34,26 +34,6 @@ $(SYN_DIR)/portofino.v: build/stamp/synth.sha
 	  > $(SYN_DIR)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/synth.log; false; }
 	grep -E "FLOW-04[012]" $(SYN_DIR)/synth.log
 	cat $(SYN_DIR)/summary.txt
-
-# ---------------------------------------------------------------------------
-# Netlist of release 1.3
-# ---------------------------------------------------------------------------
-
-# Release 1.4 is a metal-only change of the layouts of release 1.3, which are
-# built from the netlist of that release: the same synthesis, with
-# config_link as it was released (flow/eco/release_1_3).
-START_SYN_DIR   ?= build/syn_1_3
-START_RTL_FILES := $(patsubst rtl/config_link.sv,flow/eco/release_1_3/config_link.sv,$(RTL_FILES))
-
-synth-1.3: $(START_SYN_DIR)/portofino.v
-
-$(START_SYN_DIR)/portofino.v: build/stamp/synth_1_3.sha
-	mkdir -p $(START_SYN_DIR)
-	rm -rf $(START_SYN_DIR)/stages
-	gatesyn tools/synth.tcl $(START_SYN_DIR) $(LANES) $(SYN_THREADS) $(SYN_SDC) $(START_RTL_FILES) \
-	  > $(START_SYN_DIR)/synth.log 2>&1 || { tail -20 $(START_SYN_DIR)/synth.log; false; }
-	grep -E "FLOW-04[012]" $(START_SYN_DIR)/synth.log
-	cat $(START_SYN_DIR)/summary.txt
 
 # ---------------------------------------------------------------------------
 # Equivalence
