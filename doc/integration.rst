@@ -670,8 +670,9 @@ why both resets are needed before operation.
 After either reset the block is closed. It clears the pixel banks
 (256 core cycles, about 1.9 us), reopens through the handshake with the bunch
 side, and then sets STATUS bit 0. Cluster words sampled before that are
-discarded. ``cfg_in_ready`` rises in the cycle after the core reset
-synchronizer releases, so configuration need not wait for the bank clear.
+discarded. ``cfg_in_ready`` rises at the third or fourth rising edge of ``clk``
+after ``rst_n`` rises (Portofino-SF interface, Section 8.3), so configuration
+need not wait for the bank clear.
 With ``test_mode`` high and ``scan_en`` low, both resets act and release
 without their synchronizers (Portofino-SF interface, Section 8.3).
 

@@ -90,19 +90,20 @@ the frame is *n* mod 8.
 A crossing is accepted into both cluster FIFOs or into neither. It is
 discarded when the block is closed (during and after a reset, Section 8) or
 when either FIFO is full. The FIFOs fill under back-pressure on the stub port,
-and also when the pixel clusters of many consecutive crossings fall into one
-bank, because a bank takes one word a core cycle and a crossing lasts 3.33
-core cycles. Random traffic of up to eight clusters a crossing never fills
-them. There is no ready signal on the cluster buses. Discarded crossings are
+when the pixel clusters of many consecutive crossings fall into one bank, and
+when the strip clusters need more lookups than the match lanes issue, because
+more than six arrive in every crossing or their windows share banks. A bank
+takes one write and one read a core cycle, and a crossing lasts 3.33 core
+cycles. Lookups whose windows share a bank are therefore issued one a cycle.
+There is no ready signal on the cluster buses. Discarded crossings are
 counted (Section 7).
 
-The block sustains six strip and six pixel clusters every crossing, with
-nothing discarded or dropped while the stub port is ready. The requirement is
-stated per bunch crossing, so it holds at any core clock period: each
-crossing's six strip clusters are looked up before the crossings behind them
-fill the FIFOs. In core cycles it is 6 x *T* / 24.95 lookups a cycle for a
-core period of *T* ns: at the 133 MHz core clock (7.5 ns) 1.804, the 1.8
-lookups per cycle of the requirement, and 1.503 at 6.25 ns.
+The block sustains six strip and six pixel clusters at random positions in
+every crossing, at core periods of 7.5 ns or less, with nothing discarded or
+dropped while the block is open and the stub port is ready. In core cycles
+this is 6 x *T* / 24.95 lookups a cycle for a core period of *T* ns: at the
+133 MHz core clock (7.5 ns) 1.804, the 1.8 lookups per cycle of the
+requirement, and 1.503 at 6.25 ns.
 
 3.3 Pixel slots
 ---------------
@@ -124,8 +125,9 @@ lookups per cycle of the requirement, and 1.503 at 6.25 ns.
 The position of a pixel cluster in half-strips is *P* = 2 x column + half.
 A slot whose column is above 959 is ignored.
 
-When two valid slots of one crossing name the same column, the lower slot is
-kept and the upper one is dropped and counted as a column collision. A column
+When several valid slots of one crossing name the same column, the lowest
+slot is kept, and each other slot naming that column is dropped and counted as
+one column collision. A discarded crossing counts no collisions. A column
 collision is not a loss.
 
 3.4 Strip slots
@@ -227,7 +229,11 @@ The header is followed by exactly ceil(count / 2) stub words.
 A frame is sent for every frame number that holds at least one accepted
 crossing, in increasing order of frame number (modulo 256). A frame is sent
 once all of its accepted crossings have been looked up and a crossing of a
-later frame has been accepted.
+later frame has been accepted. The delay from that acceptance to the frame's
+header is free, also while ``stub_ready`` is high. The testbench's own bound
+is 40 crossings from the frame's last crossing to its header, checked in
+every run but the back-pressure run (Portofino-SF testbench, Section 7), and
+the bench of run release-8 met it.
 
 5.3 Cap and truncation
 ----------------------
@@ -271,7 +277,9 @@ A write takes effect in the cycle after its data byte is transferred. A read
 is answered with two bytes on ``cfg_out``: the command byte, then the
 register's value. ``cfg_in_ready`` is low from the transfer of a read command
 until the last byte of its answer has been transferred, so reads never
-overlap. Reads of unlisted addresses return 0, and writes to them are ignored.
+overlap. It is high at every other time outside reset, and the link then takes
+one byte a cycle. Reads of unlisted addresses return 0, and writes to them are
+ignored.
 
 6.2 Registers
 -------------
@@ -301,8 +309,9 @@ last column.
    0x1F         CLEAR        w     any write clears all counters                 -
    ===========  ===========  ====  ============================================  =====
 
-Bits [7:2] of WIDTH and of STATUS read as 0, and writes to TAG and STATUS
-change nothing. The counters are 16 bits wide and stop at
+Bits [7:2] of WIDTH and of STATUS, bits [7:4] of TAG and a read of CLEAR
+return 0, and writes to TAG, STATUS and the counters change nothing. The
+counters are 16 bits wide and stop at
 0xFFFF. Reading a counter's low byte returns it and copies the high byte into a
 holding register, which a read of the high byte returns, so that a counter is
 read whole. The counters change while traffic runs. A register's value is
@@ -414,9 +423,11 @@ with the frames that hold them. They are not counted as discarded, because the
 counters cannot tell them from crossings that were never sent.
 
 No port accepts a transfer while the logic behind it is in reset.
-``cfg_in_ready`` is low while the configuration link is in reset and goes high
-in the cycle after its synchronizer releases. A cluster word sampled while the
-block is closed is discarded.
+``cfg_in_ready`` is low while the configuration link is in reset. It goes high
+at the third rising edge of ``clk`` after ``rst_n`` rises, or at the fourth
+when the rise is too close to an edge for the synchronizer to take it there, so
+the first byte is taken at the next edge at the earliest. A cluster word
+sampled while the block is closed is discarded.
 
 With ``test_mode`` high and ``scan_en`` low, both resets act and release
 without their synchronizers. ``cfg_in_ready`` then goes high at the first edge
@@ -467,4 +478,7 @@ per bunch crossing (Section 3.2) and changes nothing at the ports.
    1.3      none (smaller outline)
    1.4      STATUS bit 1, TRUNC (Sections 6.2 and 7)
    1.4.1    none (throughput stated per bunch crossing, Section 3.2)
+   1.5      none (conditions of the sustained rate, Section 3.2, and
+            collision counts, frame release, register access and
+            ``cfg_in_ready`` stated, Sections 3.3, 5.2, 6 and 8.3)
    =======  ================================================================
