@@ -44,6 +44,7 @@ module portofino_tb;
   localparam int EDGE     = 5;
   localparam int COLLIDE  = 6;
   localparam int PAIRED   = 7;
+  localparam int MARKED   = 8;
 
   // ---------------------------------------------------------------------------
   // Ports and design
@@ -430,8 +431,11 @@ module portofino_tb;
   real         frame_time       = 0.0;
   int          frame_base       = 0;
   int          frame_left       = 0;
+  int          frame_header_index = 0;
   logic [47:0] frame_words[$];
+  int          frame_candidates[$];
   int          frame_sets[$];
+  int          set_candidate[$];
   int          prev_frame       = -1;
   int          prev_base        = 0;
   int          stream_epoch     = 0;
@@ -479,13 +483,14 @@ module portofino_tb;
     restart   = header[0];
 
     tally.frames++;
-    in_frame     = 1'b1;
-    frame_known  = 1'b0;
-    frame_header = header;
-    frame_time   = $realtime;
-    frame_words  = {};
-    frame_sets   = {};
-    frame_left   = (count + 1) / 2;
+    in_frame      = 1'b1;
+    frame_known   = 1'b0;
+    frame_header  = header;
+    frame_time    = $realtime;
+    frame_words   = {};
+    frame_sets    = {};
+    set_candidate = {};
+    frame_left    = (count + 1) / 2;
 
     // header format and restart rule
     if (header[47:45] != 3'b111 || header[1])
@@ -504,37 +509,32 @@ module portofino_tb;
       fail($sformatf("header %012h reports %0d discarded crossings", header, discarded));
 
     // crossings of the frame
-    last = find_crossing(stream_epoch, frame * 8 + 7);
-    if (last < 7 || crossings[last - 7].number != frame * 8 || crossings[last - 7].epoch != stream_epoch) begin
-      fail($sformatf("header %012h names frame %0d, whose crossings were never sampled", header, frame));
+    frame_candidates   = {};
+    frame_header_index = crossings.size() - 1;
+    if (!restart && prev_frame >= 0) begin
+      // A stall of 2048 crossings or more lets a frame number recur while its
+      // older frame waits, so every instance after the previous frame is kept
+      // and close_frame takes the first one that the words match.
+      for (int i = prev_base + 8; i + 7 < crossings.size(); i++) begin
+        if (crossings[i].epoch != stream_epoch || crossings[i].number != frame * 8) continue;
+        if (crossings[i + 7].epoch == stream_epoch && crossings[i + 7].number == frame * 8 + 7)
+          frame_candidates.push_back(i);
+      end
     end else begin
-      frame_base  = last - 7;
+      last = find_crossing(stream_epoch, frame * 8 + 7);
+      if (last >= 7 && crossings[last - 7].number == frame * 8 && crossings[last - 7].epoch == stream_epoch)
+        frame_candidates.push_back(last - 7);
+    end
+
+    if (frame_candidates.size() == 0) begin
+      if (!restart && prev_frame >= 0 && find_crossing(stream_epoch, frame * 8 + 7) >= 0)
+        fail($sformatf("frame %0d follows frame %0d out of order", frame, prev_frame));
+      else
+        fail($sformatf("header %012h names frame %0d, whose crossings were never sampled", header, frame));
+    end else begin
+      frame_base  = frame_candidates[0];
       frame_known = 1'b1;
 
-      if (crossings.size() - 1 - last > latency_limit)
-        fail($sformatf("frame %0d sent %0d crossings after its last crossing", frame,
-                       crossings.size() - 1 - last));
-
-      // order and skipped frames
-      if (!restart && prev_frame >= 0) begin
-        int skipped;
-        skipped = (frame - prev_frame - 1) & 255;
-        if (skipped > 200 || frame_base != prev_base + 8 * (skipped + 1)) begin
-          fail($sformatf("frame %0d follows frame %0d out of order", frame, prev_frame));
-        end else if (skipped > 0) begin
-          if (!discards_allowed)
-            fail($sformatf("frames %0d to %0d missing between %0d and %0d", (prev_frame + 1) & 255,
-                           (frame - 1) & 255, prev_frame, frame));
-          tally.discarded_low  += 8 * skipped;
-          tally.discarded_high += 8 * skipped;
-          for (int i = prev_base + 8; i < frame_base; i++) begin
-            result_t result;
-            result = match_crossing(i, reset_regs(), 0);
-            dropped_low  += int'(result.clusters);
-            dropped_high += int'(result.clusters);
-          end
-        end
-      end
       if (!restart && discarded > 0 && !discards_allowed)
         fail($sformatf("frame %0d reports %0d discarded crossings without back-pressure", frame, discarded));
 
@@ -544,11 +544,16 @@ module portofino_tb;
                        frame, frame * 8 + discarded, crossings[frame_base + discarded].time_ns));
 
       // parameter sets in force while the frame could start
-      for (int j = params.size() - 1; j >= 0; j--) begin
-        real ends_at;
-        ends_at = (j + 1 < params.size()) ? params[j + 1].from_ns : $realtime + 1.0;
-        if (ends_at <= crossings[frame_base].time_ns) break;
-        if (params[j].from_ns <= $realtime && params[j].tag == tag) frame_sets.push_back(j);
+      foreach (frame_candidates[k]) begin
+        for (int j = params.size() - 1; j >= 0; j--) begin
+          real ends_at;
+          ends_at = (j + 1 < params.size()) ? params[j + 1].from_ns : $realtime + 1.0;
+          if (ends_at <= crossings[frame_candidates[k]].time_ns) break;
+          if (params[j].from_ns <= $realtime && params[j].tag == tag) begin
+            frame_sets.push_back(j);
+            set_candidate.push_back(k);
+          end
+        end
       end
       if (frame_sets.size() == 0)
         fail($sformatf("frame %0d carries tag %0d, which no parameter set in force had", frame, tag));
@@ -573,6 +578,8 @@ module portofino_tb;
     int          low_lost;
     int          high_lost;
     string       detail;
+    int          chosen;
+    int          skipped;
 
     in_frame = 1'b0;
     if (!frame_known) return;
@@ -592,53 +599,85 @@ module portofino_tb;
     low_lost         = 1 << 30;
     high_lost        = 0;
     detail           = "";
+    chosen           = -1;
 
-    // every parameter set and acceptance pattern that the header allows
-    foreach (frame_sets[c]) begin
-      regs_t regs;
-      int    cap;
-      regs = params[frame_sets[c]].regs;
-      cap  = int'(regs[12]);
-      for (int m = 255; m >= 0; m--) begin
-        logic [7:0]  accepted;
-        int          total;
-        int          count;
-        int          truncated;
-        logic        good;
-        logic [47:0] expected_header;
-        accepted = 8'(m);
-        if ($countones(accepted) != 8 - discarded) continue;
-        if (restart && accepted != (8'hFF << discarded)) continue;
-        gather_frame(frame_base, regs, accepted);
-        total     = frame_stubs.size();
-        count     = saturate(total, cap);
-        truncated = total - count;
-        expected_header = make_header(frame, count, truncated, discarded, params[frame_sets[c]].tag, restart);
-        good = (expected_header == frame_header);
-        if (!good && detail == "")
-          detail = $sformatf("header got %012h, expected %012h", frame_header, expected_header);
-        for (int w = 0; good && w < frame_words.size(); w++) begin
-          if (frame_words[w] !== stub_word(w, count)) begin
-            good = 1'b0;
-            if (detail == "")
-              detail = $sformatf("word %0d of %0d got %012h, expected %012h", w + 1, (count + 1) / 2,
-                                 frame_words[w], stub_word(w, count));
+    // every candidate, parameter set and acceptance pattern that the header allows
+    for (int k = 0; k < frame_candidates.size() && chosen < 0; k++) begin
+      foreach (frame_sets[c]) begin
+        regs_t regs;
+        int    cap;
+        if (set_candidate[c] != k) continue;
+        regs = params[frame_sets[c]].regs;
+        cap  = int'(regs[12]);
+        for (int m = 255; m >= 0; m--) begin
+          logic [7:0]  accepted;
+          int          total;
+          int          count;
+          int          truncated;
+          logic        good;
+          logic [47:0] expected_header;
+          accepted = 8'(m);
+          if ($countones(accepted) != 8 - discarded) continue;
+          if (restart && accepted != (8'hFF << discarded)) continue;
+          gather_frame(frame_candidates[k], regs, accepted);
+          total     = frame_stubs.size();
+          count     = saturate(total, cap);
+          truncated = total - count;
+          expected_header = make_header(frame, count, truncated, discarded, params[frame_sets[c]].tag, restart);
+          good = (expected_header == frame_header);
+          if (!good && detail == "")
+            detail = $sformatf("header got %012h, expected %012h", frame_header, expected_header);
+          for (int w = 0; good && w < frame_words.size(); w++) begin
+            if (frame_words[w] !== stub_word(w, count)) begin
+              good = 1'b0;
+              if (detail == "")
+                detail = $sformatf("word %0d of %0d got %012h, expected %012h", w + 1, (count + 1) / 2,
+                                   frame_words[w], stub_word(w, count));
+            end
           end
+          if (!good) continue;
+          matched++;
+          if (frame_lookups < low_lookups) low_lookups = frame_lookups;
+          if (frame_lookups > high_lookups) high_lookups = frame_lookups;
+          if (frame_collisions < low_collisions) low_collisions = frame_collisions;
+          if (frame_collisions > high_collisions) high_collisions = frame_collisions;
+          if (truncated < low_truncated) low_truncated = truncated;
+          if (truncated > high_truncated) high_truncated = truncated;
+          if (frame_lost + truncated < low_lost) low_lost = frame_lost + truncated;
+          if (frame_lost + truncated > high_lost) high_lost = frame_lost + truncated;
         end
-        if (!good) continue;
-        matched++;
-        if (frame_lookups < low_lookups) low_lookups = frame_lookups;
-        if (frame_lookups > high_lookups) high_lookups = frame_lookups;
-        if (frame_collisions < low_collisions) low_collisions = frame_collisions;
-        if (frame_collisions > high_collisions) high_collisions = frame_collisions;
-        if (truncated < low_truncated) low_truncated = truncated;
-        if (truncated > high_truncated) high_truncated = truncated;
-        if (frame_lost + truncated < low_lost) low_lost = frame_lost + truncated;
-        if (frame_lost + truncated > high_lost) high_lost = frame_lost + truncated;
+      end
+      if (matched > 0) chosen = k;
+    end
+    frame_base = frame_candidates[(chosen < 0) ? 0 : chosen];
+
+    if (frame_header_index - frame_base - 7 > latency_limit)
+      fail($sformatf("frame %0d sent %0d crossings after its last crossing", frame,
+                     frame_header_index - frame_base - 7));
+
+    // order and skipped frames, from the distance to the previous frame
+    if (!restart && prev_frame >= 0) begin
+      skipped = (frame_base - prev_base) / 8 - 1;
+      if (skipped >= 255)
+        $display("frame %0d (%0d discarded) after frame %0d and %0d skipped frames", frame, discarded, prev_frame,
+                 skipped);
+      if (skipped > 0) begin
+        if (!discards_allowed)
+          fail($sformatf("frames %0d to %0d missing between %0d and %0d", (prev_frame + 1) & 255,
+                         (frame - 1) & 255, prev_frame, frame));
+        tally.discarded_low  += 8 * skipped;
+        tally.discarded_high += 8 * skipped;
+        for (int i = prev_base + 8; i < frame_base; i++) begin
+          result_t result;
+          result = match_crossing(i, reset_regs(), 0);
+          dropped_low  += int'(result.clusters);
+          dropped_high += int'(result.clusters);
+        end
       end
     end
 
     if (matched == 0) begin
+      if (detail == "") detail = "no acceptance pattern fits the discarded field";
       fail($sformatf("frame %0d (crossings %0d to %0d, header at %0.1f ns%s): %s", frame, frame * 8,
                      frame * 8 + 7, frame_time, cut ? ", cut by reset" : "", detail));
     end else begin
@@ -1061,6 +1100,29 @@ module portofino_tb;
     if (edge_bias && random_range(0, 19) == 0) build.str_valid = 1'b0;
   endfunction
 
+  // Strip and pixel slot 0 pair at bend 0, so that every crossing leaves a
+  // stub, with further pixels in columns 500 to 530
+  function automatic void marked_crossing();
+    int strip;
+    int used[$];
+    new_crossing();
+    strip = random_range(0, 1919);
+    put_strip(0, strip, random_range(0, 3), random_range(0, 3));
+    put_pixel(0, strip / 2, strip % 2, random_range(0, 15));
+    used.push_back(strip / 2);
+    for (int k = 1; k < 8; k++) begin
+      int   column;
+      logic clash;
+      if (random_range(0, 1) == 0) continue;
+      column = random_range(500, 530);
+      clash  = 1'b0;
+      foreach (used[u]) if (used[u] == column) clash = 1'b1;
+      if (clash) continue;
+      put_pixel(k, column, random_range(0, 1), random_range(0, 15));
+      used.push_back(column);
+    end
+  endfunction
+
   function automatic void traffic_crossing(int kind);
     case (kind)
       EMPTY:    push_empty(1);
@@ -1072,6 +1134,7 @@ module portofino_tb;
                       push_crossing(); push_empty(2); end
       COLLIDE:  begin random_crossing(random_range(2, 6), random_range(3, 8), 3, kind); push_crossing(); end
       PAIRED:   begin random_crossing(6, 6, 6, kind); push_crossing(); end
+      MARKED:   begin marked_crossing(); push_crossing(); end
       default:  push_empty(1);
     endcase
   endfunction
@@ -1946,6 +2009,8 @@ module portofino_tb;
   endtask
 
   task automatic run_backpressure();
+    int     value;
+    tally_t seen;
     start_up();
     discards_allowed = 1'b1;
     latency_limit    = 4000;
@@ -1967,6 +2032,38 @@ module portofino_tb;
     ready_percent = 100;
     settle(6);
     check_counters();
+
+    // DISCARDED over a stall of more than 2048 crossings
+    clear_counters();
+    long_stall(0, 2300, 60);
+    check_counters();
+    read_counter(REG_DISCARDED, value, seen);
+    $display("stall of 2300 crossings: DISCARDED %0d, headers and skipped frames %0d", value, seen.discarded_high);
+
+    // At 7.5 ns the waiting frame ends 23 crossings after a stall that starts
+    // at frame place 0, and the first crossing is accepted 4 crossings after
+    // the stall ends, so these lengths land on each of its eight places.
+    for (int length = 2060; length <= 2067; length++) begin
+      long_stall(0, length, 40);
+      check_counters();
+    end
+  endtask
+
+  // stub port held low under marked traffic, which runs on after it rises
+  task automatic long_stall(int place, int stall_crossings, int after_crossings);
+    fork
+      feed_until_stopped(MARKED);
+      begin
+        repeat (24) @(negedge bx_clk);
+        wait_frame_place(place);
+        ready_percent = 0;
+        repeat (stall_crossings) @(negedge bx_clk);
+        ready_percent = 100;
+        repeat (after_crossings) @(negedge bx_clk);
+        feeding = 1'b0;
+      end
+    join
+    settle(6);
   endtask
 
   task automatic run_cap();
@@ -2324,7 +2421,8 @@ module portofino_tb;
     clear_tally();
     start_clocks();
 
-    watchdog_ns = (test_name == "workload") ? 90000.0 : (test_name == "cap") ? 400000.0 : 70000.0;
+    watchdog_ns = (test_name == "workload") ? 90000.0 : (test_name == "cap") ? 400000.0 :
+                  (test_name == "backpressure") ? 800000.0 : 70000.0;
     fork
       begin
         #(watchdog_ns);
