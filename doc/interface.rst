@@ -199,10 +199,10 @@ occurs in a real stub.
 5.2 Frames
 ----------
 
-Stubs leave in frames. A frame covers the eight crossings of one frame number
-and starts with a header word, followed by the frame's stubs two to a word.
-Within a frame the stubs are ordered by crossing, and within a crossing by the
-strip slot that the cluster came in. The first stub of a word is in bits
+Stubs leave in frames. A frame covers eight consecutive crossings that share
+a frame number and starts with a header word, followed by the frame's stubs
+two to a word. Within a frame the stubs are ordered by crossing, and within a
+crossing by the strip slot that the cluster came in. The first stub of a word is in bits
 [47:24], the second in [23:0]. A frame with an odd number of stubs ends with
 an empty stub in bits [23:0]. The header format is given below.
 
@@ -226,14 +226,13 @@ Bits [44:34] of a header are all ones, which no stub word has in that place,
 so a receiver can find the header of the next frame even after a cut frame.
 The header is followed by exactly ceil(count / 2) stub words.
 
-A frame is sent for every frame number that holds at least one accepted
-crossing, in increasing order of frame number (modulo 256). A frame is sent
-once all of its accepted crossings have been looked up and a crossing of a
-later frame has been accepted. The delay from that acceptance to the frame's
-header is free, also while ``stub_ready`` is high. The testbench's own bound
-is 40 crossings from the frame's last crossing to its header, checked in
-every run but the back-pressure run (Portofino-SF testbench, Section 7), and
-the bench of run release-8 met it.
+A frame is sent for every frame that holds at least one accepted crossing,
+in the order of its crossings, so frame numbers increase modulo 256. Crossings
+that share a frame number but lie 2048 or more crossings apart, as after a
+long stall of the stub port, belong to two frames with a header each. A frame
+is sent once all of its accepted crossings have been looked up and a crossing
+of a later frame has been accepted. The delay from that acceptance to the
+frame's header is free, also while ``stub_ready`` is high.
 
 5.3 Cap and truncation
 ----------------------
@@ -479,7 +478,8 @@ per bunch crossing (Section 3.2) and changes nothing at the ports.
    1.3      none (smaller outline)
    1.4      STATUS bit 1, TRUNC (Sections 6.2 and 7)
    1.4.1    none (throughput stated per bunch crossing, Section 3.2)
-   1.5      none (conditions of the sustained rate, Section 3.2, and
+   1.5      frames and DISCARDED after a stall of 2048 crossings or more
+            (Sections 5.2 and 6.2); conditions of the sustained rate,
             collision counts, frame release, register access and
-            ``cfg_in_ready`` stated, Sections 3.3, 5.2, 6 and 8.3)
+            ``cfg_in_ready`` stated (Sections 3.2, 3.3, 5.2, 6 and 8.3)
    =======  ================================================================
