@@ -52,7 +52,7 @@ STAMP_place := $(SYN_DIR)/portofino.v flow/config.mk constraints/portofino.sdc t
                $(addprefix flow/,outline.tcl scan_swap.tcl floorplan.tcl tracks.tcl pdn.tcl \
                  scan_stitch.tcl clock_tree.tcl post_cts.tcl report_placed.tcl macro_ties.tcl spares.tcl spare_plan.tcl \
                  layer_rc.tcl final_corners.tcl rcx_extract.tcl scale_spef.py sram_hold.tcl \
-                 sram_hold_repair.tcl) tools/repair_args.tcl tools/final_extraction.tcl
+                 sram_hold_repair.tcl post_global_route.tcl) tools/repair_args.tcl tools/final_extraction.tcl
 
 # A stamp hashes generated inputs, so those are built first. Hashed before
 # they existed, the stamp changed again once they did, and the next make

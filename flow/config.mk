@@ -154,4 +154,8 @@ export SETUP_SLACK_MARGIN = -0.3
 # extraction: the hold repairs after the tree and after global route give
 # those ends 0.06 ns more (sram_hold.tcl, sram_hold_repair.tcl).
 export SRAM_HOLD_UNCERTAINTY = 0.11
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sram_hold_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+
+# Area recovery after global route, off in the base revision
+export RECOVERY_PERCENT      = 0
+export RECOVERY_SETUP_MARGIN = 0.0

@@ -50,6 +50,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 # rebuild cones of logic, which pin swapping also turns on.
 export SKIP_PIN_SWAP = 1
 
+# The narrower core takes more repair than the base, and the cells of
+# release 1.5 came to 1,142,183 um2 against the goal of 1,135,000 um2 (run
+# w1). Cells off the critical paths are sized down and buffers taken out
+# after global route wherever setup keeps positive slack on the estimate.
+export RECOVERY_PERCENT = 100
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

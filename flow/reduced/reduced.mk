@@ -20,7 +20,7 @@ REDUCED_NETLIST       := $(REDUCED_WORK)/final.v
 STAMP_reduced := $(SCAN_INSERTED) $(REDUCED_CONFIG) flow/config.mk constraints/portofino.sdc tools/flow.mk \
                  $(addprefix flow/,floorplan.tcl tracks.tcl pdn.tcl clock_tree.tcl post_cts.tcl report_placed.tcl \
                    macro_ties.tcl spares.tcl spare_plan.tcl layer_rc.tcl final_corners.tcl rcx_extract.tcl scale_spef.py sram_hold.tcl \
-                 sram_hold_repair.tcl) tools/repair_args.tcl tools/final_extraction.tcl
+                 sram_hold_repair.tcl post_global_route.tcl) tools/repair_args.tcl tools/final_extraction.tcl
 
 # The scan-inserted netlist is built before its hash is taken (see the
 # stamps in the Makefile).
