@@ -134,6 +134,7 @@ file under ``rtl/``.
    Module               Domain       Function
    ===================  ===========  ===========================================
    ``bunch_input``      bunch        input registers, crossing counter,
+                                     count of discarded crossings,
                                      acceptance, open handshake
    ``cluster_fifo`` x2  both         8-word FIFOs of 155-bit (pixel) and 140-bit
                                      (strip) words, Gray pointers
@@ -150,6 +151,14 @@ file under ``rtl/``.
 
 The wrappers ``clock_gate``, ``sync_2ff`` and ``reset_sync`` hold the only
 kit cells and synchronizers.
+
+Each FIFO word carries its crossing number. Crossing numbers repeat every
+2048 crossings, so the core takes no gap from them. The bunch side counts
+the crossings that it discards after each accepted one (16 bits, saturating
+like ``DISCARDED``) and writes the count into the next pixel word, where the
+writer adds it to ``DISCARDED``. The strip word carries one bit, set when the
+count is seven or more, so that the window opens a new frame for that
+crossing even when its frame number equals the open frame's.
 
 3.2 Lookup pipeline
 -------------------
@@ -388,6 +397,13 @@ are not planned: they add 1,194 um2 (base) and 1,023 um2 (reduced), 0.03
 points. Releases 1.0 to 1.2 kept the outline of release 1.0 (2907.84 x
 1466.64 um, sized at 49% for its 53,666-cell netlist), in which the smaller
 netlist of 1.1 started at 47.1%.
+
+Release 1.5 keeps this outline (``CORE_OUTLINE`` in ``flow/config.mk``), so
+the die and every pin stay where they are. Its netlist, with the longer FIFO
+words, places 1,009,793 um2 of standard cells, which at 49% would give a
+core of 2849.76 x 1425.06 um and a die of 4,154,909 um2, over the goal of
+4,150,000 um2. In the kept core it starts at 49.23% with the planned spares
+(48.81% without), within the target of 49% +- 1.
 
 8 Clock tree and power grid
 ===========================
