@@ -3,19 +3,19 @@ portofino,bench_dropped,0
 portofino,bench_lookups_per_cycle,1.804
 portofino,bench_steady_end_ns,54379
 portofino,bench_steady_start_ns,6229
-portofino,cell_area_um2,1.12585e+06
+portofino,cell_area_um2,1.13447e+06
 portofino,core_area_um2,4.04076e+06
 portofino,die_area_um2,4.13435e+06
-portofino,excepted_endpoints,15732
-portofino,exceptions,8
-portofino,hold_slack_ns,0.082113
-portofino,max_delays_ns,7.5
+portofino,excepted_endpoints,15726
+portofino,exceptions,14
+portofino,hold_slack_ns,0.082889
+portofino,max_delays_ns,10.5
 portofino,period_ns,7.5
-portofino,power_mw,65.6783
-portofino,setup_slack_ns,0.793587
-portofino,synth_cells,45636
-portofino,timed_endpoints,55124
-portofino,wire_length_um,4.46393e+06
+portofino,power_mw,65.4307
+portofino,setup_slack_ns,0.660586
+portofino,synth_cells,45989
+portofino,timed_endpoints,55471
+portofino,wire_length_um,4.50081e+06
 portofino_eco,bench_dropped,0
 portofino_eco,bench_lookups_per_cycle,1.804
 portofino_eco,bench_steady_end_ns,54379
@@ -37,19 +37,19 @@ portofino_reduced,bench_dropped,0
 portofino_reduced,bench_lookups_per_cycle,1.804
 portofino_reduced,bench_steady_end_ns,54379
 portofino_reduced,bench_steady_start_ns,6229
-portofino_reduced,cell_area_um2,1.13146e+06
+portofino_reduced,cell_area_um2,1.12787e+06
 portofino_reduced,core_area_um2,3.79652e+06
 portofino_reduced,die_area_um2,3.88622e+06
-portofino_reduced,excepted_endpoints,15732
-portofino_reduced,exceptions,8
-portofino_reduced,hold_slack_ns,0.084895
-portofino_reduced,max_delays_ns,7.5
+portofino_reduced,excepted_endpoints,15726
+portofino_reduced,exceptions,14
+portofino_reduced,hold_slack_ns,0.082287
+portofino_reduced,max_delays_ns,10.5
 portofino_reduced,period_ns,7.5
-portofino_reduced,power_mw,66.6413
-portofino_reduced,setup_slack_ns,0.730235
-portofino_reduced,synth_cells,45636
-portofino_reduced,timed_endpoints,55124
-portofino_reduced,wire_length_um,4.53739e+06
+portofino_reduced,power_mw,66.207
+portofino_reduced,setup_slack_ns,0.37921
+portofino_reduced,synth_cells,45989
+portofino_reduced,timed_endpoints,55471
+portofino_reduced,wire_length_um,4.47962e+06
 portofino_reduced_eco,bench_dropped,0
 portofino_reduced_eco,bench_lookups_per_cycle,1.804
 portofino_reduced_eco,bench_steady_end_ns,54379
