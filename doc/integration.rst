@@ -11,22 +11,16 @@ Portofino-SF integration notes
 
 Portofino-SF finds the pixel-strip stubs of one sensor half. It is one flat
 cell, ``portofino``, in IHP SG13G2 with ten ``RM_IHPSG13_2P_256x32_c2_bm_bist``
-SRAM banks and 45,636 synthesized cells in its layout (releases 1.1 to 1.4;
-release 1.4 patches that layout on 22 spare cells, Section 2.4). Its
-ports, formats, registers and resets are specified in the Portofino-SF
+SRAM banks and 45,989 synthesized cells (release 1.5). Its ports, formats, registers and resets are specified in the Portofino-SF
 interface, and its floorplan and clocking in the Portofino-SF implementation
 plan.
 
 The block is delivered in two revisions, both laid out from one frozen
-scan-inserted netlist with the same constraints. Release 1.4 of both
-revisions and their views was built in run release-7, a ``make signoff``
-with an empty build folder that rebuilt the layouts of release 1.3 and
-patched them (Section 2.4). Both patched revisions passed their sign-off
-and every project check (Section 11). Release 1.4.1 changes the testbench
-and documents only; run release-8 rebuilt the layouts and views of both
-revisions with the same contents (netlists, DEFs, LEF, Liberty and SDC byte
-for byte; GDS and SPEF differ only in their dates), so every figure of
-release-7 below holds for release 1.4.1. The reduced revision gives up
+scan-inserted netlist with the same constraints. Release 1.5 of both
+revisions and their views was built in run release-9, a ``make signoff``
+with an empty build folder that laid both revisions out from the netlist of
+the release's RTL (Section 2.5). Both revisions passed their sign-off and
+every project check (Section 11). The reduced revision gives up
 a strip along the east edge to the output formatter. Its strip is 6% of the
 base width (171.79 um) rounded up to whole 0.48 um sites, which is 358
 sites or 171.84 um (6.00%). The two revisions are compared below.
@@ -48,10 +42,9 @@ sites or 171.84 um (6.00%). The two revisions are compared below.
    SRAM banks                  Section 5.1                 base positions
    supply pins                 Section 5.3                 recomputed for the outline
    scan chains                 Section 9                   base chains
-   placement, tree, routing    run release-6, patched in   redone in run release-6,
-                               run release-7               patched in run release-7
-   spare cells                 106 clusters, 1,272 cells,  105 clusters, 1,260 cells,
-                               22 in use                   22 in use
+   placement, tree, routing    run release-9               redone in run release-9
+   spare cells                 103 clusters, 1,236 cells,  106 clusters, 1,272 cells,
+                               none in use                 none in use
    views                       ``build/views/base/``       ``build/views/reduced/``
    ==========================  ==========================  ==========================
 
@@ -293,6 +286,50 @@ learns from the same read whether any frame since its last clear was
 truncated by the cap. Software that masked STATUS to bit 0 is not affected;
 software that compared the whole byte with 0x01 must mask bit 1.
 
+2.5 Release 1.5
+---------------
+
+Release 1.5 mends the handling of long stalls of the stub port and times
+the release of ``bx_rst_n`` at its synchronizer. A stall of 2048 crossings
+or more merged the frame that waited with the frame of the same number
+2048 crossings later, and ``DISCARDED`` lost 2048 for each such stall. Each
+accepted cluster word now carries the count of crossings discarded before
+it (Portofino-SF implementation plan, Section 3.1), so both hold for a
+stall of any length. The FIFO words are longer, so both revisions are laid
+out anew from the netlist of the new RTL, in the outline and with the pins
+of release 1.3. The chip sees the changes below.
+
+.. table:: Release 1.5 against release 1.4
+
+   ================================  =======  ==============================================
+   Item                              Changed  Release 1.5, run release-9
+   ================================  =======  ==============================================
+   function                          yes      frames and ``DISCARDED`` after a stall of
+                                              2048 crossings or more; every other port,
+                                              register and behaviour as before
+   synthesized netlist               yes      45,989 cells, 9,928 registers (1.4:
+                                              45,538 and 9,846)
+   placement, tree, routing          yes      redone for both revisions
+   constraints                       yes      ``bx_rst_n`` timed against ``bx_clk`` at the
+                                              bunch reset synchronizer (Section 8)
+   scan chains                       yes      stitched again: new lengths (Section 9)
+   timing models, parasitics         yes      from the new layouts (Sections 4, 6.2
+                                              and 7)
+   view netlist, abstract            yes      from the new layouts
+   spare cells                       yes      the same plan over the same cores, none in
+                                              use (Section 11)
+   outline, SRAM banks               no       release 1.3's
+   signal pins                       no       the pin tables of release 1.3
+   supply pins, feed points          no       release 1.3's
+   ports                             no       names, directions, widths and order
+   ================================  =======  ==============================================
+
+The 22 spare gates that release 1.4 patched into STATUS are no longer
+needed: the STATUS logic is part of the synthesized netlist, and every spare
+cell of both revisions is unused. Software sees no change except after a
+stall of 2048 crossings or more, where a frame that waited is now followed
+by a frame of the same number with its own header.
+
 3 Choosing a revision
 =====================
 
@@ -353,7 +390,7 @@ none. The chip joins the block's supplies in the layout only.
 check refusing an abstract without the pin ``stub_valid``, a fast model
 written at the slow corner and the nominal SPEF given as the slow one. The
 individual checks are listed in the Portofino-SF layout, Section 7.5. On the
-views of run release-7 the check passed for both revisions and refused all
+views of run release-9 the check passed for both revisions and refused all
 three faulty copies of each. Since release 1.3 ``portofino.spef`` is the
 final report's extraction with OpenROAD's OpenRCX and the platform's rules,
 the engine and rules of the sign-off (before, the layout tool's own engine
@@ -397,16 +434,14 @@ applied to the block's delay arcs and not to its checks. The clock tree of
 chip with the block's netlist and SPEF. They are written from the routed
 database with all three corners loaded, and each port delay counts from the
 clock pin of one register near the mean clock arrival (``-reference_pin``).
-In the base views of run release-7 (release 1.4) that register is
-``u_framer.g_buffer[0].g_place[54].row_stub[0]`` for the ``clk`` ports and
-``u_pix_fifo.g_word[4].word[118]`` for the ``bx_clk`` ports. The reduced
+In the base views of run release-9 (release 1.5) that register is
+``u_framer.g_buffer[0].g_place[1].row_stub[5]`` for the ``clk`` ports and
+``u_pix_fifo.g_word[7].word[77]`` for the ``bx_clk`` ports. The reduced
 views name registers of their own layout
-(``u_framer.g_buffer[1].g_place[54].row_stub[0]`` and
-``u_pix_fifo.g_word[6].word[14]``; the views of release 1.3 named ``row_stub[13]`` of
-the same place). The names, and
-the tables of Sections 6.2 and 7, were printed by ``flow/view_tables.py``
-(``make view-tables``) from the views and the sign-off reports of run
-release-7. The driving cell is written without a
+(``u_framer.g_buffer[0].g_place[59].row_stub[2]`` and
+``u_pix_fifo.g_word[2].word[141]``). The names, and the tables of Sections
+6.2 and 7, were printed by ``flow/view_tables.py`` (``make view-tables``)
+from the views and the sign-off reports of run release-9. The driving cell is written without a
 library, so that a session of one corner can read the files.
 
 5 Physical interface
@@ -511,9 +546,9 @@ and for the supply rails, and the supply grid adds Metal5 and TopMetal1. The
 abstract obstructs Metal1 to TopMetal1 over the whole block, so the chip
 reaches each signal pin at the edge on its own layer and crosses the block
 on TopMetal2 only. TopMetal2 belongs to the chip, for its supply straps and
-any routes over the block. The sign-offs of runs release-3, release-4 and
-release-6 report no signal wire on TopMetal1 or TopMetal2 in either
-revision.
+any routes over the block. The sign-offs of runs release-3, release-4,
+release-6 and release-9 report no signal wire on TopMetal1 or TopMetal2 in
+either revision.
 
 6 Clocks
 ========
@@ -537,40 +572,40 @@ over the flops and SRAM clock pins at most 0.6 ns, at every corner. The
 project's clock report measures both on the sign-off's extracted parasitics,
 with the derate and input drive of the constraints, and Section 11 gives the
 results. Both revisions meet both limits at every corner in runs
-release-3, release-4 and release-6.
+release-3, release-4, release-6 and release-9.
 
 6.2 Latency in the views
 ------------------------
 
-The clock latency that the views of run release-7 (release 1.4) carry is
+The clock latency that the views of run release-9 (release 1.5) carry is
 listed below, in ns, for both revisions. The model arcs are the rise arcs at
 zero input transition, and they grow with the transition as tabulated in the
 models. The port register figures come from the sign-off's clock check.
 
-.. table:: Clock latency of the base revision, run release-7
+.. table:: Clock latency of the base revision, run release-9
 
    ==========================================  ==============  ==============  ==============
    Figure                                      slow            typ             fast
    ==========================================  ==============  ==============  ==============
-   ``clk``, model clock tree path              1.809 to 2.175  1.163 to 1.398  0.809 to 0.974
-   ``bx_clk``, model clock tree path           0.565 to 1.377  0.367 to 0.893  0.259 to 0.623
+   ``clk``, model clock tree path              1.793 to 2.300  1.156 to 1.468  0.801 to 1.007
+   ``bx_clk``, model clock tree path           0.560 to 1.377  0.370 to 0.882  0.257 to 0.601
+   ``clk``, mean arrival at port registers     2.117           1.365           0.948
+   ``bx_clk``, mean arrival at port registers  1.319           0.843           0.572
+   ``clk``, skew over port registers           0.249           0.154           0.097
+   ``bx_clk``, skew over port registers        0.647           0.412           0.282
+   ==========================================  ==============  ==============  ==============
+
+.. table:: Clock latency of the reduced revision, run release-9
+
+   ==========================================  ==============  ==============  ==============
+   Figure                                      slow            typ             fast
+   ==========================================  ==============  ==============  ==============
+   ``clk``, model clock tree path              1.795 to 2.274  1.149 to 1.460  0.796 to 1.006
+   ``bx_clk``, model clock tree path           0.547 to 1.336  0.364 to 0.877  0.259 to 0.614
    ``clk``, mean arrival at port registers     2.086           1.344           0.933
-   ``bx_clk``, mean arrival at port registers  1.279           0.826           0.571
-   ``clk``, skew over port registers           0.176           0.119           0.081
-   ``bx_clk``, skew over port registers        0.656           0.424           0.292
-   ==========================================  ==============  ==============  ==============
-
-.. table:: Clock latency of the reduced revision, run release-7
-
-   ==========================================  ==============  ==============  ==============
-   Figure                                      slow            typ             fast
-   ==========================================  ==============  ==============  ==============
-   ``clk``, model clock tree path              1.819 to 2.190  1.170 to 1.391  0.812 to 0.962
-   ``bx_clk``, model clock tree path           0.599 to 1.413  0.389 to 0.907  0.274 to 0.634
-   ``clk``, mean arrival at port registers     2.071           1.332           0.923
-   ``bx_clk``, mean arrival at port registers  1.299           0.835           0.575
-   ``clk``, skew over port registers           0.130           0.085           0.056
-   ``bx_clk``, skew over port registers        0.640           0.408           0.276
+   ``bx_clk``, mean arrival at port registers  1.281           0.829           0.569
+   ``clk``, skew over port registers           0.170           0.113           0.075
+   ``bx_clk``, skew over port registers        0.642           0.409           0.277
    ==========================================  ==============  ==============  ==============
 
 The model arcs carry neither the derate nor an input driver, and the port
@@ -587,7 +622,7 @@ every output. An input with a maximum delay of 11.0 ns may therefore settle
 at the pin up to 11.0 ns after that arrival. The minimum delay is 0.0 ns at
 every port, and in mode shift every port but the resets takes 10 ns.
 
-The slack left at the ports in run release-7 (release 1.4) is listed below,
+The slack left at the ports in run release-9 (release 1.5) is listed below,
 in ns, for both revisions, read from the sign-off's timing reports of mode
 func. Setup slack is at the slow corner. Hold slack is given at each corner,
 and mode shift gives the same hold figures within 1 ps (read from the same
@@ -595,34 +630,34 @@ run). For an input, hold slack is how much earlier than the clock arrival
 the pin may change. For an output, it is the hold time that the chip's
 receiving path may still ask for beyond its own delay.
 
-.. table:: Port slack of the base revision, run release-7
+.. table:: Port slack of the base revision, run release-9
 
    =====================================================  ========  ==========  =========  ========  =========
    Ports                                                  Budget    Setup slow  Hold slow  Hold typ  Hold fast
    =====================================================  ========  ==========  =========  ========  =========
-   ``pix_data``, ``pix_valid``                            11.0 in   +10.857     +0.935     +0.571    +0.359
-   ``str_data``, ``str_valid``                            11.0 in   +10.630     +0.939     +0.579    +0.366
-   ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``   3.0 in    +1.407      +0.426     +0.229    +0.126
-   ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``  3.0 out   +2.937      +0.711     +0.411    +0.249
-   ``stub_ready``                                         3.4 in    +1.050      +0.442     +0.243    +0.122
-   ``stub_data``, ``stub_valid``                          3.4 out   +2.386      +0.557     +0.316    +0.188
-   ``scan_in``                                            func in   +3.522      +0.320     +0.169    +0.090
-   ``scan_out``                                           func out  +3.602      +0.557     +0.304    +0.168
+   ``pix_data``, ``pix_valid``                            11.0 in   +10.533     +0.968     +0.595    +0.376
+   ``str_data``, ``str_valid``                            11.0 in   +7.044      +0.953     +0.595    +0.380
+   ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``   3.0 in    +1.452      +0.439     +0.231    +0.123
+   ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``  3.0 out   +2.779      +0.850     +0.496    +0.300
+   ``stub_ready``                                         3.4 in    +0.895      +0.613     +0.348    +0.190
+   ``stub_data``, ``stub_valid``                          3.4 out   +2.629      +0.467     +0.263    +0.158
+   ``scan_in``                                            func in   +3.515      +0.320     +0.171    +0.083
+   ``scan_out``                                           func out  +3.710      +0.471     +0.262    +0.152
    =====================================================  ========  ==========  =========  ========  =========
 
-.. table:: Port slack of the reduced revision, run release-7
+.. table:: Port slack of the reduced revision, run release-9
 
    =====================================================  ========  ==========  =========  ========  =========
    Ports                                                  Budget    Setup slow  Hold slow  Hold typ  Hold fast
    =====================================================  ========  ==========  =========  ========  =========
-   ``pix_data``, ``pix_valid``                            11.0 in   +10.566     +0.922     +0.569    +0.357
-   ``str_data``, ``str_valid``                            11.0 in   +10.669     +0.907     +0.561    +0.355
-   ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``   3.0 in    +1.227      +0.527     +0.289    +0.158
-   ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``  3.0 out   +3.238      +0.657     +0.378    +0.226
-   ``stub_ready``                                         3.4 in    +1.032      +0.330     +0.187    +0.100
-   ``stub_data``, ``stub_valid``                          3.4 out   +2.450      +0.540     +0.308    +0.184
-   ``scan_in``                                            func in   +3.679      +0.336     +0.178    +0.085
-   ``scan_out``                                           func out  +3.762      +0.546     +0.310    +0.183
+   ``pix_data``, ``pix_valid``                            11.0 in   +10.605     +0.952     +0.583    +0.365
+   ``str_data``, ``str_valid``                            11.0 in   +10.372     +0.938     +0.572    +0.355
+   ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``   3.0 in    +1.290      +0.522     +0.286    +0.155
+   ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``  3.0 out   +2.641      +0.882     +0.510    +0.311
+   ``stub_ready``                                         3.4 in    +0.632      +0.573     +0.327    +0.178
+   ``stub_data``, ``stub_valid``                          3.4 out   +2.441      +0.586     +0.333    +0.200
+   ``scan_in``                                            func in   +3.380      +0.419     +0.228    +0.120
+   ``scan_out``                                           func out  +3.702      +0.581     +0.336    +0.202
    =====================================================  ========  ==========  =========  ========  =========
 
 The scan ports take a quarter of their chain's clock period in func (1.875 ns
@@ -634,7 +669,8 @@ its endpoint, so their own hold slack was not read, and the setup figures of
 the two cluster rows come from them. ``scan_en`` and ``test_mode`` are
 constant in both modes and are not timed at the port. The reset pins are
 asynchronous, with a bound of 7.5 ns inside the block and no hold or removal
-check at the port.
+check at the port, except the release window of ``bx_rst_n`` at its
+synchronizer (Section 8).
 
 8 Resets
 ========
@@ -663,9 +699,34 @@ The 50 ns cover two edges of ``bx_clk`` and six of ``clk``, which the reset
 synchronizers and the two-stage synchronizer that carries ``bx_rst_n`` into
 the core need, so both clocks must run while a reset is low. The release rule
 of ``bx_rst_n`` defines the first crossing (Portofino-SF interface,
-Section 3.1). It is not in the constraints, so the chip's own timing must
-hold it. After scan shift every register holds an arbitrary value, which is
-why both resets are needed before operation.
+Section 3.1). After scan shift every register holds an arbitrary value,
+which is why both resets are needed before operation.
+
+The constraints time the release at the bunch reset synchronizer
+(``u_bunch.u_bx_rst``) against ``bx_clk`` with its latency in the block:
+a release 3 ns before an edge must meet recovery at that edge, and one 3 ns
+after an edge must meet removal (Portofino-SF constraints, Section 4). The
+slack of both checks at the synchronizer's two flops in run release-9 is
+listed below, with the window at the pin that the block therefore
+guarantees. The figures count the derates and the clock uncertainty of the
+constraints (0.749 ns for recovery, 0.05 ns for removal). The chip must
+still hold the 3 ns rule at the pin with its own timing of ``bx_rst_n``
+against ``bx_clk``.
+
+.. table:: Release window of ``bx_rst_n``, run release-9
+
+   ======================================================  ====================  ====================
+   Figure                                                  Base                  Reduced
+   ======================================================  ====================  ====================
+   recovery slack, slow / typ / fast (ns)                  +2.349 / +2.335 /     +2.459 / +2.409 /
+                                                           +2.319                +2.372
+   removal slack, slow / typ / fast (ns)                   +2.718 / +2.780 /     +2.626 / +2.717 /
+                                                           +2.826                +2.779
+   release taken at an edge when it reaches the pin        0.681 ns              0.628 ns
+   at least this long before the edge
+   release taken at the next edge when it reaches the pin  0.282 ns              0.374 ns
+   at least this long after the edge
+   ======================================================  ====================  ====================
 
 After either reset the block is closed. It clears the pixel banks
 (256 core cycles, about 1.9 us), reopens through the handshake with the bunch
@@ -684,24 +745,22 @@ the first global placement. Chain *n* runs from ``scan_in[n]`` to
 ``scan_out[n]``, holds the flops of one clock domain only and has no lockup
 latch. The chains are listed below. The reduced revision is laid out from
 the stitched netlist of the base revision and has the same chains. Release
-1.3 stitched them again in its new placement: the same flops, domains and
-lengths as releases 1.1 and 1.2, in a new order (9,312 of the 9,846 flops in
-the same chain as in release 1.2, 193 at the same place). Release 1.4 keeps
-release 1.3's chains, since its patch touches no scan net.
+1.5 has 9,928 flops (9,846 in releases 1.1 to 1.4), 2,631 of them in the
+bunch domain, and stitches them in its own placement, so every chain is new.
 
-.. table:: Scan chains, runs release-3 to release-7
+.. table:: Scan chains, run release-9
 
    =====  ======  ==========  =====
    Chain  Domain  Clock       Flops
    =====  ======  ==========  =====
-   0      bunch   ``bx_clk``  1271
-   1      bunch   ``bx_clk``  1272
-   2      core    ``clk``     1217
-   3      core    ``clk``     1217
-   4      core    ``clk``     1217
-   5      core    ``clk``     1217
-   6      core    ``clk``     1217
-   7      core    ``clk``     1218
+   0      bunch   ``bx_clk``  1315
+   1      bunch   ``bx_clk``  1316
+   2      core    ``clk``     1216
+   3      core    ``clk``     1216
+   4      core    ``clk``     1216
+   5      core    ``clk``     1216
+   6      core    ``clk``     1216
+   7      core    ``clk``     1217
    =====  ======  ==========  =====
 
 Shift is entered with ``test_mode`` and ``scan_en`` at 1 and both resets
@@ -715,8 +774,7 @@ line ``chain N DOMAIN LENGTH`` for each chain, followed by its flops from
 ``scan_in[N]`` to ``scan_out[N]``. The file of the base layout serves both
 revisions, and it is not part of the views. ``make scan-check`` shifts a
 pattern through every chain of the routed netlist (``tests/scan``), and it
-passed on the netlists of both revisions in runs release-3, release-4 and
-release-6, and on both patched netlists in run release-7.
+passed on the netlists of both revisions in run release-9.
 
 10 SRAM settings
 ================
@@ -743,8 +801,8 @@ The chip has no access to the BIST ports.
 11 Measured figures
 ===================
 
-The main figures of each patched revision in run release-7 (release 1.4)
-are listed below. They were read from the sign-off report of each revision
+The main figures of each revision in run release-9 (release 1.5) are listed
+below. They were read from the sign-off report of each revision
 (``report.json``) and from the logs of the project's clock and utilization
 checks.
 
@@ -753,40 +811,41 @@ checks.
    ============================  ================================  ================================
    Figure                        Base                              Reduced
    ============================  ================================  ================================
-   sign-off                      SIGNOFF PASS, 29 checks           SIGNOFF PASS, 29 checks
+   sign-off                      SIGNOFF PASS, 28 checks           SIGNOFF PASS, 29 checks
    die                           2863.20 x 1443.96 um              2691.36 x 1443.96 um
-   setup slack, func, slow       +0.794 ns                         +0.731 ns
-   setup slack, shift, slow      +2.603 ns                         +1.687 ns
-   hold slack, worst corner      +0.082 ns (fast)                  +0.085 ns (fast)
-   hold into SRAM inputs, fast   +0.088 ns                         +0.105 ns
-   paths through the patch       setup +2.337 ns (slow), hold      setup +2.150 ns (slow), hold
-                                 +0.610 ns (fast)                  +0.666 ns (fast)
-   utilization, start / final    48.60% (49.01% with the planned   51.05% (51.50%) / 55.16%
-                                 spares) / 51.69%
-   spare cells                   1,272 in 106 clusters, 18,079     1,260 in 105 clusters, 17,908
-                                 um2, 22 in use                    um2, 22 in use
-   static drop, VDD / VSS        0.106% / 0.103%                   0.120% / 0.117%
-   insertion delay, slow / fast  2.341 ns / 1.043 ns               2.356 ns / 1.031 ns
-   clock skew, slow / fast       0.385 ns / 0.174 ns               0.389 ns / 0.158 ns
+   setup slack, func, slow       +0.661 ns                         +0.379 ns
+   setup slack, shift, slow      +2.858 ns                         +2.891 ns
+   hold slack, worst corner      +0.083 ns (fast)                  +0.082 ns (fast)
+   hold into SRAM inputs, fast   +0.106 ns                         +0.112 ns
+   ``bx_rst_n`` release window   recovery +2.319 ns, removal       recovery +2.372 ns, removal
+                                 +2.718 ns (Section 8)             +2.626 ns (Section 8)
+   utilization, start / final    48.81% (49.23% with the planned   51.24% (51.68%) / 55.06%
+                                 spares) / 51.90%
+   standard cells, final         1,134,474 um2                     1,127,867 um2
+   spare cells                   1,236 in 103 clusters, 17,567     1,272 in 106 clusters, 18,079
+                                 um2, none in use                  um2, none in use
+   static drop, VDD / VSS        0.181% / 0.096%                   0.141% / 0.107%
+   insertion delay, slow / fast  2.472 ns / 1.077 ns               2.444 ns / 1.077 ns
+   clock skew, slow / fast       0.532 ns / 0.216 ns               0.503 ns / 0.221 ns
    project clock check           passed                            passed
-   power, sign-off workload      65.7 mW                           66.6 mW
+   power, sign-off workload      65.4 mW                           66.2 mW
    ============================  ================================  ================================
 
-The slack, clock and supply figures equal release 1.3's within 1 ps and
-0.001 points, since the patch touches only the read path of STATUS; the
-worst paths were not read again for this release. Every check of run release-7 passed, the project's clock check and
-the sign-off's own clock checks of the port registers included; the
-reduced floorplan check passed in its rerun (``runs/release_1_4.rst``,
-Section 4).
+Every check of run release-9 passed, the project's clock check and the
+sign-off's own clock checks of the port registers included. The base counts
+28 sign-off checks and the reduced 29, because the reduced configuration
+also freezes the netlist (``frozen``); ``lock`` had nothing to compare in
+the clean clone of that run.
 
 12 Known limits
 ===============
 
 The limits below are known and stay open.
 
-1. The block has 45,636 synthesized cells against the 32,000 first planned.
+1. The block has 45,989 synthesized cells against the 32,000 first planned.
    The miss stands in ``signoff/pending``. The goal of release 1.1, at most
-   46,000 cells, is met.
+   46,000 cells, is met with 11 cells to spare, and the base's standard
+   cells (1,134,474 um2) meet the goal of 1,135,000 um2 with 526 um2.
 2. The slow and fast parasitics are scaled copies of the nominal extraction
    (Section 4.2), not extractions at those corners.
 3. The bunch clock tree is the flow's own. Its skew is judged only by the

@@ -74,6 +74,11 @@ stage did not produce the figure.
    release-8a   7293409    make signoff, ECO base   +0.794    0.000     +0.082  0          0      45,538       1,125,850
    release-8    8238f19    make signoff, ECO base   +0.794    0.000     +0.082  0          0      45,538       1,125,850
    release-8    8238f19    make signoff, ECO red.   +0.731    0.000     +0.085  0          0      45,538       1,131,462
+   w1           6e469a1    make signoff, base       +0.661    0.000     +0.083  7 tracks   0      45,989       1,134,474
+   w1           6e469a1    routed, reduced (flow)   +0.369    -         +0.092  -          -      45,989       1,142,183
+   x-6          65cc876    routed, reduced (flow)   +0.379    -         +0.082  -          -      45,989       1,127,867
+   release-9    65cc876    make signoff, base       +0.661    0.000     +0.083  7 tracks   0      45,989       1,134,474
+   release-9    65cc876    make signoff, reduced    +0.379    0.000     +0.082  3 tracks   0      45,989       1,127,867
    ===========  =========  =======================  ========  ========  ======  =========  =====  ===========  ==================
 
 The records below give the reasons.
@@ -197,3 +202,16 @@ Run release-8a exited 2 (the feed-point check, and a reduced sign-off
 ended by the memory limit while release-8 ran beside it); run release-8
 exited 0, and run release-8r is ``signoff run --release`` on its build.
 Runs p-1 to p-7 of that record ran the testbench alone.
+
+Runs w1, x-1 to x-6 and release-9 (``release_1_5.rst``) laid
+both revisions out anew from the netlist of release 1.5's RTL. Run w1 was
+``make signoff`` in the working build, stopped in the reduced sign-off once
+the reduced revision's area was seen over its goal; runs x-1 to x-6 are the
+layout alone in a separate build, their figures the flow's own (the reduced
+rows above: the flow's final report and the utilization check). Run
+release-9 is ``make signoff`` with ``--record`` on commit 65cc876 in a
+clean clone with an empty build folder. Their overflow is the global router's last count
+before detailed routing (tracks over capacity, no edge short of tracks);
+detailed routing left no violation in either revision. Runs s-1 to s-7 of
+that record ran the testbench alone. ``routed.png``, ``routed_reduced.png``
+and ``spares.png`` show the final layouts of release-9.
