@@ -835,7 +835,8 @@ Every check of run release-9 passed, the project's clock check and the
 sign-off's own clock checks of the port registers included. The base counts
 28 sign-off checks and the reduced 29, because the reduced configuration
 also freezes the netlist (``frozen``); ``lock`` had nothing to compare in
-the clean clone of that run.
+the clean clone of that run. ``signoff run --release`` on the same build
+then passed on both revisions (run release-9r).
 
 12 Known limits
 ===============

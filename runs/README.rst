@@ -203,14 +203,15 @@ ended by the memory limit while release-8 ran beside it); run release-8
 exited 0, and run release-8r is ``signoff run --release`` on its build.
 Runs p-1 to p-7 of that record ran the testbench alone.
 
-Runs w1, x-1 to x-6 and release-9 (``release_1_5.rst``) laid
+Runs w1, x-1 to x-6, release-9 and release-9r (``release_1_5.rst``) laid
 both revisions out anew from the netlist of release 1.5's RTL. Run w1 was
 ``make signoff`` in the working build, stopped in the reduced sign-off once
 the reduced revision's area was seen over its goal; runs x-1 to x-6 are the
 layout alone in a separate build, their figures the flow's own (the reduced
 rows above: the flow's final report and the utilization check). Run
 release-9 is ``make signoff`` with ``--record`` on commit 65cc876 in a
-clean clone with an empty build folder. Their overflow is the global router's last count
+clean clone with an empty build folder, and run release-9r ``signoff run
+--release`` on its build. Their overflow is the global router's last count
 before detailed routing (tracks over capacity, no edge short of tracks);
 detailed routing left no violation in either revision. Runs s-1 to s-7 of
 that record ran the testbench alone. ``routed.png``, ``routed_reduced.png``

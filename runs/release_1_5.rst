@@ -225,6 +225,27 @@ after 7,016 s:
   of each refused, and the view tables written; ``view_tables.py`` stopped
   on a model without its clock tree arcs, as required.
 
+Run release-9r was ``signoff run --release`` on release-9's build from a
+worktree of the project's folder at commit 052a149 (the record of
+release-9), so that ``lock`` compares, both configurations side by side
+with 4 jobs each and their own ``--out``: ``SIGNOFF PASS portofino: 30
+passed`` (lock 3 of 3, record 19 of 19, 2,823 s) and ``SIGNOFF PASS
+portofino_reduced: 31 passed`` (lock 2 of 2, record 19 of 19, 2,928 s).
+As a release of over 10,000 cells their DRC left out the kit's extra
+rules, which release-9's sign-offs ran (862 rules).
+
+Lines of the logs of release-9 and release-9r::
+
+   SIGNOFF PASS portofino: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   scan shift: all 8 chains passed
+   reset_check: passed
+   status_check: passed
+   flow_timing: passed, every pair within 50 ps
+   SIGNOFF PASS portofino_reduced: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS portofino: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS portofino_reduced: 31 passed; not applicable: rebuilt, levels, faults
+
 CI (``.ci/run`` under ``env -i`` with an empty home folder, on a clean
 clone of commit 1a9eb7e, whose layout inputs are those of 65cc876) exited 0
 after 1,024 s; it ran beside release-9's reduced sign-off.
