@@ -356,9 +356,8 @@ base revision, and Section 11 compares the two.
 4.1 Files
 ---------
 
-``make views`` writes the views of both revisions from their patched
-routed databases (release 1.4) into ``build/views/base/`` and
-``build/views/reduced/``. Each
+``make views`` writes the views of both revisions from their routed
+databases into ``build/views/base/`` and ``build/views/reduced/``. Each
 folder holds the files below.
 
 .. table:: Views
@@ -858,7 +857,7 @@ The limits below are known and stay open.
 5. The hold slack of ``pix_valid`` and ``str_valid`` at the port was not
    read (Section 7).
 6. The static drop holds for the chip strap pitch of Section 5.3 only.
-7. Two mutants of the sign-off draw (releases 1.1 to 1.4) survive it.
+7. Two mutants of the sign-off draw (releases 1.1 to 1.5) survive it.
    Mutant 26 delays the clear of a stale word by a cycle or more, which
    changes timing only; a unit testbench of the writer catches it
    (``make mutant-26-check-bad``). Mutant 109 holds ``flush`` at 0 in the
@@ -868,12 +867,9 @@ The limits below are known and stay open.
    ``test_mode`` free. A third survivor, 104 (``clear_seq`` never reset),
    is proved equal by ``make mutant-proof``. The reasons are given in
    ``tests/mutants/README.rst``.
-8. Release 1.4 uses 22 spare gates of each revision; 932 (base) and 923
-   (reduced) spare logic cells are left for later changes, which need the
-   metal-only ECO stage and its whole sign-off (``flow/README.rst``,
-   Section 12). The patched read path of STATUS bit 1 runs through spare
-   gates of the smallest drive, with more than 2.1 ns of setup slack at
-   the slow corner (Section 2.4).
+8. No spare cell is in use. 927 (base) and 954 (reduced) spare logic
+   cells are left for later metal-only changes, which need the ECO stage
+   and its whole sign-off (``flow/README.rst``, Section 12).
 9. The chip's routes to the block follow the pin positions of release 1.3,
    which differ from those of releases 1.0 to 1.2 (Section 2.3); edges and
    order are unchanged.
