@@ -868,8 +868,8 @@ The limits below are known and stay open.
    is proved equal by ``make mutant-proof``. The reasons are given in
    ``tests/mutants/README.rst``.
 8. No spare cell is in use. 927 (base) and 954 (reduced) spare logic
-   cells are left for later metal-only changes, which need the ECO stage
-   and its whole sign-off (``flow/README.rst``, Section 12).
+   cells are left (run release-9) for later metal-only changes, which need
+   the ECO stage and its whole sign-off (``flow/README.rst``, Section 12).
 9. The chip's routes to the block follow the pin positions of release 1.3,
    which differ from those of releases 1.0 to 1.2 (Section 2.3); edges and
    order are unchanged.
